@@ -1,0 +1,26 @@
+# Silves-RF filter lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 130000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.666667
+uncertainty_ns = [0.010, 0.020]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.020]

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x64.sv : behavioural model of the kit's 256x64 macro
+// ============================================================================
+
+// The read port returns the old word during a write, and an unknown word in
+// a cycle without enable, as the macro's Liberty view and stub imply.
+module fakeram_256x64 (
+  input  logic            clk,
+  input  logic            ce_in,
+  input  logic            we_in,
+  input  logic [7:0]      addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
