@@ -121,6 +121,7 @@ Address        Name      Access  Domain    Contents
 0x0001         CTRL      RW      reg_clk   bit 0 ``hold``, reset value 1
 0x0002         STATUS    RO/W1C  clk       status bits, below
 0x0003         VIEWS     RO      clk       bits 15:0, views fully sent since core reset
+0x0004         PAIRTIME  RO      clk       bits 15:0, longest pair time since core reset
 0x1000-0x11FF  OFFSET    WO      clk       channel-offset table, two channels a register
 0x2000-0x2200  KERNEL    WO      clk       ramp kernel, two bins a register
 0x3000-0x3100  TWIDDLE   WO      clk       quarter-wave table, two entries a register
@@ -139,7 +140,15 @@ Bit  Name            Meaning
 5    load_error      a write to a memory window was dropped; write 1 to clear
 ===  ==============  ==============================================================
 
-The bits of STATUS that are not listed, and bits 31:16 of VIEWS, read 0. Reads
+PAIRTIME is the largest number of ``clk`` cycles, over all pairs finished since
+the core reset, from the cycle in which the rebin partition sent the first beat
+of a pair to a lane to the cycle in which it took the last result beat of that
+pair. It saturates at 65,535 and is 0 until a pair has finished. It includes
+the boundary registers on both sides of the lane, so it bounds the lane's own
+pair time from above.
+
+The bits of STATUS that are not listed, and bits 31:16 of VIEWS and PAIRTIME,
+read 0. Reads
 of the three memory windows return 0.
 
 3.2 Memory windows
@@ -408,6 +417,7 @@ output_credit          in     one output buffer entry freed this cycle
 run                    in     all three memories are valid
 offset_min[7:0]        in     ``min n(c)`` of the valid table, signed
 offset_max[7:0]        in     ``max n(c)`` of the valid table, signed
+pair_cycles[15:0]      out    PAIRTIME as defined in 3.1, held in a register
 pair_valid0..3         out    as at the lane
 pair_data0..3          out    as at the lane
 pair_ready0..3         in     as at the lane
