@@ -273,7 +273,8 @@ quarter-wave table ``Q``::
     e < 512:   C(e) =  Q[e],          S(e) = Q[512 - e]
     e >= 512:  C(e) = -Q[1024 - e],   S(e) = Q[e - 512]
 
-The forward twiddle is ``(C, -S)`` and the inverse twiddle ``(C, +S)``. A complex
+The forward twiddle is ``(C, -S)`` and the inverse twiddle ``(C, +S)``. ``Q`` is
+unsigned, so twiddle parts are 17-bit signed values from -65,535 to 65,535. A complex
 product with twiddle ``(wr, wi)`` is::
 
     cmul(x, w).re = round(x.re * wr - x.im * wi, 15)
@@ -287,8 +288,8 @@ if ``-2^22 <= v < 2^22``, and 2 otherwise. ``sh`` is the largest need over all
 parts that the previous pass wrote. The block exponent ``E`` is the sum of the
 shifts of all passes of the pair.
 
-*Load (forward stage 0).* For ``n = 0`` to 1,023, ``x[n] = (a[n] * 32, b[n] * 32)``.
-The stored points are::
+*Load (forward stage 0).* The load has no input shift. For ``n = 0`` to 1,023,
+``x[n] = (a[n] * 32, b[n] * 32)``. The stored points are::
 
     X0[2n]     = x[n]
     X0[2n + 1] = wrap24(cmul(x[n], (C(n), -S(n))))
@@ -323,7 +324,8 @@ the shift of this stage::
     scale(v) = sat24(v << (E - 8))        if E >= 8
              = sat24(round(v, 8 - E))     if E < 8
 
-With the nominal table ``Q[k] = round(32768 cos(pi k / 1024))`` and ``H`` a ramp
+``scale`` acts on the exact value of ``u``, so a left shift saturates rather
+than wraps. With the nominal table ``Q[k] = round(32768 cos(pi k / 1024))`` and ``H`` a ramp
 kernel, ``L_out`` approximates 256 times the circular convolution of each input
 line with the kernel's impulse response, over the first 1,024 points of the
 zero-padded sequence.
