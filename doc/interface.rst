@@ -211,8 +211,8 @@ effects.
 - Every view in progress is abandoned, and the ingest beat count restarts at
   row 0 of a new view. Data in the row banks, the lanes and the line window is
   lost.
-- The valid bits of all three memories, ``spread_error``, ``load_error`` and
-  ``VIEWS`` are cleared. The SRAM contents survive but are not used: filtering
+- The valid bits of all three memories, ``spread_error``, ``load_error``,
+  ``VIEWS`` and ``PAIRTIME`` are cleared. The SRAM contents survive but are not used: filtering
   waits until every memory has been loaded again. The register ``CTRL`` is not
   affected.
 - ``in_ready`` and ``out_valid`` are low while the core domain is in reset, so
@@ -221,6 +221,10 @@ effects.
   window) and meets a core reset completes with read data 0. A write that
   meets it is either performed or dropped. Either outcome is consistent,
   because every memory must be loaded again after the reset.
+
+If ``CTRL.hold`` is 0 when a core reset ends, no view can start and no load is
+taken. The host recovers as at power-up: write ``CTRL.hold = 1``, load all three
+memories, and clear ``hold``.
 
 4.2 Register-port reset
 -----------------------
@@ -374,7 +378,9 @@ cfg_data[15:0]        in     entry value
 
 The top sends configuration entries one at a time, in order from entry 0 and
 only while the block is drained, so a partition writes an SRAM word when the
-last entry of that word arrives and needs no checks of its own.
+last entry of that word arrives and needs no checks of its own. Loads of
+different memories may interleave, so each memory has its own staging
+register.
 
 6.2 filter_lane
 ---------------
