@@ -1,0 +1,148 @@
+# ============================================================================
+# Makefile : synthesis and layout of the row filter levels
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+BUILD       := build
+LEVELS      := filter_lane rebin
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+PICTURE_EXE ?= openroad
+
+export FLOW_HOME
+
+# make builds every level whose RTL has been written.
+READY_LEVELS := $(foreach level,$(LEVELS),$(if $(wildcard rtl/$(level).sv),$(level)))
+
+.PHONY: all clean $(LEVELS)
+all: $(READY_LEVELS)
+
+# Cells that the router may not pick: the platform's bars, flops without a
+# scan twin and clock gates, which come only through the clock_gate wrapper.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and settings, and is written
+# only when they change, so a stage is redone when its inputs' content
+# changes and not when their dates do.
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,STAMP,FILES,WORDS)
+define stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+WRAPPERS          = rtl/sram_256x64.sv rtl/sram_256x128.sv rtl/clock_gate.sv rtl/sync_cell.sv
+filter_lane_RTL   = $(WRAPPERS) $(sort $(wildcard rtl/lane_*.sv)) rtl/filter_lane.sv
+rebin_RTL         = $(WRAPPERS) $(sort $(wildcard rtl/rebin_*.sv)) rtl/rebin.sv
+
+# Starting utilization of each partition (the specification's floorplan)
+filter_lane_UTILIZATION = 0.62
+rebin_UTILIZATION       = 0.60
+
+# The rebin is as tall as two lanes and the channel between them.
+rebin_OUTLINE_INPUTS    = $(if $(wildcard rtl/filter_lane.sv),$(BUILD)/filter_lane/outline.mk)
+rebin_OUTLINE_OPTIONS   = $(if $(rebin_OUTLINE_INPUTS),--lane-outline $(rebin_OUTLINE_INPUTS))
+
+COMMON = flow/common
+
+# $(call level_rules,LEVEL)
+define level_rules
+$(1)_DIR     = $(BUILD)/$(1)
+$(1)_RESULTS = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+$(1)_LOGS    = $(BUILD)/$(1)/flow/logs/asap7/$(1)/base
+$(1)_REPORTS = $(BUILD)/$(1)/flow/reports/asap7/$(1)/base
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract $(1)-picture $(1)-clean
+$(1): $(1)-place $(1)-abstract
+$(1)-synth:     $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.def
+$(1)-place:     $(BUILD)/$(1)/3_place.def
+$(1)-abstract:  $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib
+$(1)-picture:   doc/images/$(1)_placed.png
+
+# Synthesis
+$(call stamp,$(BUILD)/$(1)/synth.sum,$$($(1)_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sum
+	@echo "synthesis: $(1)"
+	printf '%s\n' $$(abspath $$($(1)_RTL)) > $(BUILD)/$(1)/rtl.f
+	$$(call synthesize,$(1),$(BUILD)/$(1)/rtl.f,constraints/$(1).sdc,$(BUILD)/$(1))
+	@grep 'FLOW-040' $(BUILD)/$(1)/synth.log
+
+# Outline from the synthesized area
+$(BUILD)/$(1)/outline.mk: $(BUILD)/$(1)/1_synth.v $(COMMON)/outline.py $$($(1)_OUTLINE_INPUTS)
+	$(PYTHON) $(COMMON)/outline.py $(1) $(BUILD)/$(1)/synth_cells.txt $$@ \
+		--utilization $$($(1)_UTILIZATION) $$($(1)_OUTLINE_OPTIONS)
+
+# Floorplan: scan flops, macros, pins, taps and power grid
+$(call stamp,$(BUILD)/$(1)/floorplan.sum,$(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/outline.mk \
+	flow/$(1)/config.mk flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(COMMON)/common.mk \
+	$(COMMON)/scan_swap.tcl $(COMMON)/pdn.tcl tools/tools.mk,$$($(1)_UTILIZATION) $(FLOW_DONT_USE))
+
+$(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/floorplan.sum
+	@echo "floorplan: $(1)"
+	rm -rf $(BUILD)/$(1)/flow
+	$$(call layout,$(1),do-yosys do-1_synth do-floorplan,$(BUILD)/$(1)/floorplan.log)
+	cp $$($(1)_RESULTS)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.odb
+	$$(call layout_script,$(1),$(FLOW_HOME)/scripts/write_def.tcl,$(BUILD)/$(1)/floorplan_def.log,\
+		ODB_FILE=$(CURDIR)/$(BUILD)/$(1)/2_floorplan.odb DEF_FILE=$(CURDIR)/$$@)
+
+# Placement: global placement, scan stitching, pins, repair and legalization
+$(call stamp,$(BUILD)/$(1)/place.sum,$(BUILD)/$(1)/2_floorplan.def flow/$(1)/config.mk $(COMMON)/common.mk \
+	$(COMMON)/scan_stitch.tcl $(COMMON)/report_place.tcl tools/tools.mk,$(FLOW_DONT_USE))
+
+$(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/place.sum
+	@echo "placement: $(1)"
+	$$(call layout,$(1),do-place do-3_6_place_repair_timing,$(BUILD)/$(1)/place.log)
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $(BUILD)/$(1)/3_place.odb
+	$$(call layout_script,$(1),$(CURDIR)/$(COMMON)/report_place.tcl,$(BUILD)/$(1)/place_report.log,\
+		ODB_FILE=$(CURDIR)/$(BUILD)/$(1)/3_place.odb DEF_FILE=$(CURDIR)/$$@ REPORT_DIR=$(CURDIR)/$(BUILD)/$(1))
+
+# Abstract for the top: LEF and one Liberty view a corner, each corner in
+# a session of its own, from constraints without the driving cells
+$(BUILD)/$(1)/abstract.sdc: constraints/$(1).sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/abstract.sdc $(COMMON)/abstract.tcl
+	$$(call layout_script,$(1),$(CURDIR)/$(COMMON)/abstract.tcl,$(BUILD)/$(1)/abstract_slow.log,\
+		CORNERS=slow ABSTRACT_CORNER=slow ODB_FILE=$(CURDIR)/$(BUILD)/$(1)/3_place.odb \
+		ABSTRACT_SDC=$(CURDIR)/$(BUILD)/$(1)/abstract.sdc ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(1) ABSTRACT_LEF=1)
+
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/abstract.sdc $(COMMON)/abstract.tcl
+	$$(call layout_script,$(1),$(CURDIR)/$(COMMON)/abstract.tcl,$(BUILD)/$(1)/abstract_fast.log,\
+		CORNERS=fast ABSTRACT_CORNER=fast ODB_FILE=$(CURDIR)/$(BUILD)/$(1)/3_place.odb \
+		ABSTRACT_SDC=$(CURDIR)/$(BUILD)/$(1)/abstract.sdc ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(1) ABSTRACT_LEF=0)
+
+# Picture of the placed layout
+doc/images/$(1)_placed.png: $(BUILD)/$(1)/3_place.def $(COMMON)/picture.tcl
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/3_place.def PICTURE_PNG=$$@ PICTURE_WIDTH=600 \
+		$(PICTURE_EXE) -no_init -exit $(COMMON)/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Further levels
+# ----------------------------------------------------------------------------
+
+-include $(wildcard flow/*/rules.mk)
+
+clean: $(addsuffix -clean,$(LEVELS))

@@ -1,0 +1,15 @@
+# ============================================================================
+# config.mk : flow settings of the rebin partition
+# ============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = rebin
+export DESIGN_NICKNAME = rebin
+MACROS                 = fakeram_256x64 fakeram_256x128
+
+include $(FLOW_DIR)/../common/common.mk
+
+# Macro columns stand flush with the west and east edges, where M4 is taken
+# by the memories, so the pins there use M6.
+export IO_PLACER_H = M6
