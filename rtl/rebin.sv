@@ -62,7 +62,7 @@ module rebin (
 
   logic         cfg_valid_q;
   logic [1:0]   cfg_target_q;
-  logic [10:0]  cfg_index_q;
+  logic [9:0]   cfg_index_q;
   logic [15:0]  cfg_data_q;
   logic         ingest_valid_q;
   logic [127:0] ingest_data_q;
@@ -90,7 +90,7 @@ module rebin (
     end else begin
       cfg_valid_q     <= cfg_valid;
       cfg_target_q    <= cfg_target;
-      cfg_index_q     <= cfg_index;
+      cfg_index_q     <= cfg_index[9:0];
       cfg_data_q      <= cfg_data;
       ingest_valid_q  <= ingest_valid;
       ingest_data_q   <= ingest_data;
@@ -141,17 +141,18 @@ module rebin (
   logic [127:0]      head_data;
   logic              beat_issue;
   logic              beat_free;
-  logic [15:0]       read_enable;
+  logic [3:0]        read_group;
   logic [7:0]        read_address;
-  logic [15:0]       write_enable;
+  logic [3:0]        write_group;
   logic [7:0]        write_address;
-  logic [15:0]       merge_load;
+  logic [3:0]        merge_group;
   logic [15:0][63:0] merge_data;
   logic [9:0]        rows_written;
   logic [9:0]        row_low;
   logic [15:0][63:0] bank_capture;
   logic [15:0]       forward_enable;
-  logic [15:0][7:0]  forward_address;
+  logic [5:0]        forward_word;
+  logic [15:0][1:0]  forward_slot;
 
   rebin_ingest_buffer u_ingest_buffer (
     .clk           (clk),
@@ -176,11 +177,11 @@ module rebin (
     .row_low        (row_low),
     .beat_issue     (beat_issue),
     .beat_free      (beat_free),
-    .read_enable    (read_enable),
+    .read_group     (read_group),
     .read_address   (read_address),
-    .write_enable   (write_enable),
+    .write_group    (write_group),
     .write_address  (write_address),
-    .merge_load     (merge_load),
+    .merge_group    (merge_group),
     .merge_data     (merge_data),
     .rows_written   (rows_written)
   );
@@ -190,12 +191,13 @@ module rebin (
     .rst_n           (reset_n),
     .scan_en         (scan_en),
     .forward_enable  (forward_enable),
-    .forward_address (forward_address),
-    .read_enable     (read_enable),
+    .forward_word    (forward_word),
+    .forward_slot    (forward_slot),
+    .read_group      (read_group),
     .read_address    (read_address),
-    .write_enable    (write_enable),
+    .write_group     (write_group),
     .write_address   (write_address),
-    .merge_load      (merge_load),
+    .merge_group     (merge_group),
     .merge_data      (merge_data),
     .capture         (bank_capture)
   );
@@ -209,7 +211,7 @@ module rebin (
   logic         inverse_offset_read;
   logic [7:0]   inverse_offset_address;
   logic         load_write;
-  logic [127:0] offset_word;
+  logic [63:0]  offset_word;
 
   rebin_offset_table u_offset_table (
     .clk             (clk),
@@ -270,7 +272,8 @@ module rebin (
     .offset_read    (forward_offset_read),
     .offset_address (forward_offset_address),
     .bank_enable    (forward_enable),
-    .bank_address   (forward_address),
+    .bank_word      (forward_word),
+    .bank_slot      (forward_slot),
     .pass_done      (pass_done),
     .beat_valid     (beat_valid),
     .beat_lane      (beat_lane),

@@ -35,6 +35,7 @@ module rebin_dispatch (
   logic [3:0] busy;
   logic [9:0] row_need;
   logic [9:0] row_margin;
+  logic       rows_ready;
   logic [1:0] lane;
 
   // Pair pointers
@@ -43,6 +44,7 @@ module rebin_dispatch (
       dispatched <= '0;
       low_pair   <= '0;
       row_need   <= '0;
+      rows_ready <= 1'b0;
       row_low    <= '0;
     end else begin
       if (start) begin
@@ -51,15 +53,18 @@ module rebin_dispatch (
       if (pass_done) begin
         low_pair <= low_pair + 9'd1;
       end
-      row_need <= {dispatched[8:7], pair_row(dispatched[6:0], offset_max, 2'd2)};
-      row_low  <= {low_pair[8:7], pair_row(low_pair[6:0], offset_min, 2'd0)};
+      row_need   <= {dispatched[8:7], pair_row(dispatched[6:0], offset_max, 2'd2)};
+      rows_ready <= (row_margin != 10'd0) && !row_margin[9];
+      row_low    <= {low_pair[8:7], pair_row(low_pair[6:0], offset_min, 2'd0)};
     end
   end
 
   // Start condition
+  // The row check runs two cycles behind a dispatch, which the 256 cycles of
+  // a forward pass cover.
   assign lane       = dispatched[1:0];
   assign row_margin = rows_written - row_need;
-  assign start      = run && forward_idle && pair_ready[lane] && !busy[lane] && (row_margin != 10'd0) && !row_margin[9];
+  assign start      = run && forward_idle && pair_ready[lane] && !busy[lane] && rows_ready;
   assign start_pair = dispatched[6:0];
 
   // A lane stays busy from dispatch until the last result beat of its pair

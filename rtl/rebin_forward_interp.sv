@@ -8,13 +8,14 @@ module rebin_forward_interp (
   input  logic              scan_en,
   input  logic              start,
   input  logic [6:0]        start_pair,
-  input  logic [127:0]      offset_word,
+  input  logic [63:0]       offset_word,
   input  logic [15:0][63:0] capture,
   output logic              idle,
   output logic              offset_read,
   output logic [7:0]        offset_address,
   output logic [15:0]       bank_enable,
-  output logic [15:0][7:0]  bank_address,
+  output logic [5:0]        bank_word,
+  output logic [15:0][1:0]  bank_slot,
   output logic              pass_done,
   output logic              beat_valid,
   output logic [1:0]        beat_lane,
@@ -56,30 +57,41 @@ module rebin_forward_interp (
 
   // Stage s holds the beat whose offset word was read s cycles earlier. The
   // word arrives in stage 3, bank requests leave in stage 5, bank words
-  // arrive in stage 8 and the beat leaves from stage 10.
-  logic [10:1]      stage_valid;
-  logic [5:1][7:0]  stage_beat;
+  // arrive in stage 8 and the beat leaves from stage 12.
+  logic [12:1]      stage_valid;
+  logic [5:1]       stage_last;
+  logic [4:1][7:0]  stage_beat;
+  logic [5:0]       stage_word;
   logic [3:1][6:0]  stage_pair;
-  logic [10:1][1:0] stage_lane;
+  logic [12:4][1:0] stage_lane;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      stage_last  <= '0;
       stage_beat  <= '0;
+      stage_word  <= '0;
       stage_pair  <= '0;
       stage_lane  <= '0;
     end else begin
       stage_valid[1] <= active;
+      stage_last[1]  <= active && (beat == 8'd255);
       stage_beat[1]  <= beat;
-      stage_pair[1]  <= pair[6:0];
-      stage_lane[1]  <= pair[1:0];
-      for (int s = 2; s <= 10; s++) begin
+      stage_pair[1]  <= pair;
+      stage_lane[4]  <= stage_pair[3][1:0];
+      for (int s = 2; s <= 12; s++) begin
         stage_valid[s] <= stage_valid[s - 1];
-        stage_lane[s]  <= stage_lane[s - 1];
+      end
+      for (int s = 5; s <= 12; s++) begin
+        stage_lane[s] <= stage_lane[s - 1];
       end
       for (int s = 2; s <= 5; s++) begin
+        stage_last[s] <= stage_last[s - 1];
+      end
+      for (int s = 2; s <= 4; s++) begin
         stage_beat[s] <= stage_beat[s - 1];
       end
+      stage_word <= stage_beat[4][7:2];
       for (int s = 2; s <= 3; s++) begin
         stage_pair[s] <= stage_pair[s - 1];
       end
@@ -87,7 +99,8 @@ module rebin_forward_interp (
   end
 
   // The last bank read of a pass has been issued
-  assign pass_done = stage_valid[5] && (stage_beat[5] == 8'd255);
+  assign pass_done = stage_last[5];
+  assign bank_word = stage_word;
 
   // ==========================================================================
   // Channels
@@ -98,33 +111,33 @@ module rebin_forward_interp (
 
   for (genvar j = 0; j < 4; j++) begin : g_channel
     logic [3:0]       request_enable;
-    logic [3:0][7:0]  request_address;
+    logic [3:0][1:0]  request_slot;
     logic [3:0][63:0] class_capture;
 
     for (genvar i = 0; i < 4; i++) begin : g_class
-      assign class_capture[i]        = capture[4 * i + j];
-      assign bank_enable[4 * i + j]  = request_enable[i];
-      assign bank_address[4 * i + j] = request_address[i];
+      assign class_capture[i]       = capture[4 * i + j];
+      assign bank_enable[4 * i + j] = request_enable[i];
+      assign bank_slot[4 * i + j]   = request_slot[i];
     end
 
     rebin_forward_channel u_channel (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
-      .stage_valid     (stage_valid[9:3]),
+      .stage_valid     (stage_valid[11:3]),
       .pair            (stage_pair[3]),
-      .beat            (stage_beat[4]),
-      .entry           (offset_word[32 * j +: 16]),
+      .beat            (stage_beat[4][1:0]),
+      .entry           (offset_word[16 * j +: 16]),
       .capture         (class_capture),
       .request_enable  (request_enable),
-      .request_address (request_address),
+      .request_slot    (request_slot),
       .line_a          (line_a[j]),
       .line_b          (line_b[j])
     );
   end
 
-  assign beat_valid = stage_valid[10];
-  assign beat_lane  = stage_lane[10];
+  assign beat_valid = stage_valid[12];
+  assign beat_lane  = stage_lane[12];
   assign beat_data  = {line_b, line_a};
 
 endmodule

@@ -6,7 +6,7 @@ module rebin_inverse_channel (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic [5:3]       stage_valid,
+  input  logic [7:3]       stage_valid,
   input  logic [7:0]       row,
   input  logic [15:0]      entry,
   input  logic [7:0][23:0] capture,
@@ -55,28 +55,57 @@ module rebin_inverse_channel (
   // Sample select
   // ==========================================================================
 
-  logic signed [23:0] held_second;
-  logic signed [24:0] delta;
-  logic [7:0]         fraction;
-  logic               select_clk;
+  logic [23:0] picked_first;
+  logic [23:0] picked_second;
+  logic [7:0]  picked_fraction;
+  logic        pick_clk;
 
-  clock_gate u_select_gate (
+  clock_gate u_pick_gate (
     .clk          (clk),
     .enable       (stage_valid[4]),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
-    .gated_clk    (select_clk)
+    .gated_clk    (pick_clk)
   );
 
-  always_ff @(posedge select_clk) begin
+  always_ff @(posedge pick_clk) begin
+    if (!rst_n) begin
+      picked_first    <= '0;
+      picked_second   <= '0;
+      picked_fraction <= '0;
+    end else begin
+      picked_first    <= capture[select_first];
+      picked_second   <= capture[select_second];
+      picked_fraction <= fraction_line;
+    end
+  end
+
+  // ==========================================================================
+  // Difference
+  // ==========================================================================
+
+  logic signed [23:0] held_second;
+  logic signed [24:0] delta;
+  logic [7:0]         fraction;
+  logic               delta_clk;
+
+  clock_gate u_delta_gate (
+    .clk          (clk),
+    .enable       (stage_valid[5]),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
     if (!rst_n) begin
       held_second <= '0;
       delta       <= '0;
       fraction    <= '0;
     end else begin
-      held_second <= capture[select_second];
-      delta       <= $signed({capture[select_first][23], capture[select_first]}) - $signed({capture[select_second][23], capture[select_second]});
-      fraction    <= fraction_line;
+      held_second <= picked_second;
+      delta       <= $signed({picked_first[23], picked_first}) - $signed({picked_second[23], picked_second});
+      fraction    <= picked_fraction;
     end
   end
 
@@ -84,26 +113,55 @@ module rebin_inverse_channel (
   // Blend
   // ==========================================================================
 
-  // f x first + (256 - f) x second is formed as 256 x second + f x (first - second)
-  logic signed [32:0] sum;
-  logic               blend_clk;
+  // f x first + (256 - f) x second + 128 is formed as 256 x second +
+  // f x (first - second) + 128 and split at the fraction nibbles,
+  // low + 16 x high. The sample is bits 31:8 of the sum, which are bits 27:4
+  // of (low >> 4) + high, so only bits 27:0 of both parts are kept.
+  logic signed [32:0] product_low;
+  logic signed [29:0] product_high;
+  logic [27:0]        low;
+  logic [27:0]        high;
+  logic [27:0]        sum;
+  logic               product_clk;
+  logic               sum_clk;
 
-  clock_gate u_blend_gate (
+  assign product_low  = $signed({1'b0, fraction[3:0]}) * delta + $signed({held_second, 8'd128});
+  assign product_high = $signed({1'b0, fraction[7:4]}) * delta;
+
+  clock_gate u_product_gate (
     .clk          (clk),
-    .enable       (stage_valid[5]),
+    .enable       (stage_valid[6]),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
-    .gated_clk    (blend_clk)
+    .gated_clk    (product_clk)
   );
 
-  always_ff @(posedge blend_clk) begin
+  always_ff @(posedge product_clk) begin
     if (!rst_n) begin
-      sum <= '0;
+      low  <= '0;
+      high <= '0;
     end else begin
-      sum <= $signed({1'b0, fraction}) * delta + $signed({held_second, 8'd128});
+      low  <= product_low[31:4];
+      high <= product_high[27:0];
     end
   end
 
-  assign sample = sum[31:8];
+  assign sum = low + high;
+
+  clock_gate u_sum_gate (
+    .clk          (clk),
+    .enable       (stage_valid[7]),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (!rst_n) begin
+      sample <= '0;
+    end else begin
+      sample <= sum[27:4];
+    end
+  end
 
 endmodule

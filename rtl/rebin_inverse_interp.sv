@@ -10,7 +10,7 @@ module rebin_inverse_interp (
   input  logic [7:0]       offset_max,
   input  logic [9:0]       lines_done,
   input  logic             offset_busy,
-  input  logic [127:0]     offset_word,
+  input  logic [63:0]      offset_word,
   input  logic [7:0][95:0] line_capture,
   input  logic             output_credit,
   output logic             offset_read,
@@ -35,42 +35,50 @@ module rebin_inverse_interp (
   // Row sequencer
   // ==========================================================================
 
-  logic [9:0]            out_row;
-  logic                  row_setup;
-  logic                  row_ready;
-  logic [6:0]            beat;
-  logic                  half;
-  logic [3:0]            credits;
-  logic [9:0]            line_top;
-  logic [7:0]            read_mask;
-  logic [7:0]            base;
-  logic [7:0]            top;
-  logic [7:0]            span;
-  logic [7:0][2:0]       distance;
-  logic [7:0]            row_mask;
-  logic [9:0]            line_margin;
-  logic                  lines_complete;
-  logic                  issue;
+  logic [9:0]      out_row;
+  logic [1:0]      row_setup;
+  logic            row_ready;
+  logic [6:0]      beat;
+  logic            half;
+  logic            last_word;
+  logic [3:0]      credits;
+  logic [7:0]      base;
+  logic [7:0]      top;
+  logic [1:0]      row_view;
+  logic [7:0]      row_base;
+  logic [7:0]      row_top;
+  logic [1:0]      line_view;
+  logic [7:0]      line_base;
+  logic [7:0]      line_last;
+  logic [7:0]      span;
+  logic [7:0][2:0] distance;
+  logic [7:0]      row_mask;
+  logic [7:0]      read_mask;
+  logic [9:0]      line_margin;
+  logic            lines_complete;
+  logic            issue;
 
   // Row r needs lines clamp(r - max - 1) to clamp(r - min)
   assign base = clamp_line($signed({2'b00, out_row[7:0]}) - $signed({{2{offset_max[7]}}, offset_max}) - 10'sd1);
   assign top  = clamp_line($signed({2'b00, out_row[7:0]}) - $signed({{2{offset_min[7]}}, offset_min}));
-  assign span = top - base;
+  assign span = row_top - row_base;
 
   // Line macros that hold the lines of the row
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      distance[i] = 3'(i) - base[2:0];
+      distance[i] = 3'(i) - row_base[2:0];
       row_mask[i] = (distance[i] <= span[2:0]) || (span > 8'd7);
     end
   end
 
-  assign line_margin    = lines_done - line_top;
+  assign line_low       = {line_view, line_base};
+  assign line_margin    = lines_done - {line_view, line_last};
   assign lines_complete = (line_margin != 10'd0) && !line_margin[9];
 
   // Two offset words make one output beat, and its credit is taken with
   // the first of them.
-  assign issue = row_ready && !offset_busy && (half || credits != 4'd0);
+  assign issue     = row_ready && !offset_busy && (half || credits != 4'd0);
+  assign last_word = half && (beat == 7'd127);
 
   assign offset_read    = issue;
   assign offset_address = {beat, half};
@@ -78,22 +86,31 @@ module rebin_inverse_interp (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_row   <= '0;
-      row_setup <= 1'b1;
+      row_setup <= 2'd2;
       row_ready <= 1'b0;
       beat      <= '0;
       half      <= 1'b0;
-      line_low  <= '0;
-      line_top  <= '0;
+      row_view  <= '0;
+      row_base  <= '0;
+      row_top   <= '0;
+      line_view <= '0;
+      line_base <= '0;
+      line_last <= '0;
       read_mask <= '0;
     end else begin
       // The window of a waiting row follows the offset limits, which change
-      // only between views.
+      // only between views. It takes two cycles to settle after a new row.
       if (!row_ready) begin
-        row_setup <= 1'b0;
-        line_low  <= {out_row[9:8], base};
-        line_top  <= {out_row[9:8], top};
+        row_view  <= out_row[9:8];
+        row_base  <= base;
+        row_top   <= top;
+        line_view <= row_view;
+        line_base <= row_base;
+        line_last <= row_top;
         read_mask <= row_mask;
-        if (!row_setup && lines_complete) begin
+        if (row_setup != 2'd0) begin
+          row_setup <= row_setup - 2'd1;
+        end else if (lines_complete) begin
           row_ready <= 1'b1;
         end
       end
@@ -101,11 +118,11 @@ module rebin_inverse_interp (
         half <= !half;
         if (half) begin
           beat <= beat + 7'd1;
-          if (beat == 7'd127) begin
-            out_row   <= out_row + 10'd1;
-            row_setup <= 1'b1;
-            row_ready <= 1'b0;
-          end
+        end
+        if (last_word) begin
+          out_row   <= out_row + 10'd1;
+          row_setup <= 2'd2;
+          row_ready <= 1'b0;
         end
       end
     end
@@ -126,8 +143,8 @@ module rebin_inverse_interp (
 
   // The line words are read one cycle after the offset word, so that both
   // reach the channels with the line selects computed from the offsets.
-  logic [6:1]      stage_valid;
-  logic [6:1]      stage_half;
+  logic [8:1]      stage_valid;
+  logic [8:2]      stage_half;
   logic [7:0]      stage_word;
   logic [3:1][7:0] stage_row;
 
@@ -139,12 +156,14 @@ module rebin_inverse_interp (
       stage_row   <= '0;
     end else begin
       stage_valid[1] <= issue;
-      stage_half[1]  <= half;
       stage_word     <= offset_address;
       stage_row[1]   <= out_row[7:0];
-      for (int s = 2; s <= 6; s++) begin
+      stage_half[2] <= stage_word[0];
+      for (int s = 2; s <= 8; s++) begin
         stage_valid[s] <= stage_valid[s - 1];
-        stage_half[s]  <= stage_half[s - 1];
+      end
+      for (int s = 3; s <= 8; s++) begin
+        stage_half[s] <= stage_half[s - 1];
       end
       for (int s = 2; s <= 3; s++) begin
         stage_row[s] <= stage_row[s - 1];
@@ -172,9 +191,9 @@ module rebin_inverse_interp (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
-      .stage_valid (stage_valid[5:3]),
+      .stage_valid (stage_valid[7:3]),
       .row         (stage_row[3]),
-      .entry       (offset_word[32 * j +: 16]),
+      .entry       (offset_word[16 * j +: 16]),
       .capture     (channel_capture),
       .sample      (sample[j])
     );
@@ -190,7 +209,7 @@ module rebin_inverse_interp (
 
   clock_gate u_first_gate (
     .clk          (clk),
-    .enable       (stage_valid[6] && !stage_half[6]),
+    .enable       (stage_valid[8] && !stage_half[8]),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gated_clk    (first_clk)
@@ -206,7 +225,7 @@ module rebin_inverse_interp (
 
   clock_gate u_output_gate (
     .clk          (clk),
-    .enable       (stage_valid[6] && stage_half[6]),
+    .enable       (stage_valid[8] && stage_half[8]),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gated_clk    (output_clk)
@@ -224,7 +243,7 @@ module rebin_inverse_interp (
     if (!rst_n) begin
       output_valid <= 1'b0;
     end else begin
-      output_valid <= stage_valid[6] && stage_half[6];
+      output_valid <= stage_valid[8] && stage_half[8];
     end
   end
 

@@ -21,6 +21,8 @@ module rebin_line_writer (
 
   logic [8:0] result_pair;
   logic [1:0] lane;
+  logic [3:0] lane_select;
+  logic [7:0] macro_select;
   logic [9:0] first_line;
   logic [8:0] pair_margin;
   logic [9:0] room_margin;
@@ -40,18 +42,19 @@ module rebin_line_writer (
   assign room_margin = line_low - first_line + 10'd7;
   assign allocate    = !waiting && !receiving && (pair_margin != 9'd0) && !pair_margin[8] && (room_margin != 10'd0) && !room_margin[9];
 
-  assign beat_in   = (waiting || receiving) && result_valid[lane];
+  assign beat_in   = (waiting || receiving) && (|(result_valid & lane_select));
   assign last_beat = beat_in && (beat == 8'd255);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_pair   <= '0;
+      lane_select   <= 4'b0001;
+      macro_select  <= 8'b0000_0011;
       waiting       <= 1'b0;
       receiving     <= 1'b0;
       beat          <= '0;
       result_ready  <= '0;
       result_expect <= '0;
-      lines_done    <= '0;
     end else begin
       if (allocate) begin
         waiting             <= 1'b1;
@@ -68,10 +71,14 @@ module rebin_line_writer (
         receiving           <= 1'b0;
         result_expect[lane] <= 1'b0;
         result_pair         <= result_pair + 9'd1;
-        lines_done          <= first_line + 10'd2;
+        lane_select         <= {lane_select[2:0], lane_select[3]};
+        macro_select        <= {macro_select[5:0], macro_select[7:6]};
       end
     end
   end
+
+  // Every line below the oldest pair still to be collected is complete
+  assign lines_done = first_line;
 
   always_comb begin
     lane_done       = '0;
@@ -79,9 +86,18 @@ module rebin_line_writer (
   end
 
   // Line macro writes
-  assign write_enable  = beat_in ? (8'b0000_0011 << first_line[2:0]) : 8'h00;
+  logic [191:0] result_beat;
+
+  always_comb begin
+    result_beat = '0;
+    for (int i = 0; i < 4; i++) begin
+      result_beat = result_beat | (lane_select[i] ? result_data[i] : 192'd0);
+    end
+  end
+
+  assign write_enable  = beat_in ? macro_select : 8'h00;
   assign write_address = beat;
-  assign write_data_a  = result_data[lane][95:0];
-  assign write_data_b  = result_data[lane][191:96];
+  assign write_data_a  = result_beat[95:0];
+  assign write_data_b  = result_beat[191:96];
 
 endmodule

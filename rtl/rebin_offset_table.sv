@@ -8,14 +8,14 @@ module rebin_offset_table (
   input  logic         scan_en,
   input  logic         cfg_valid,
   input  logic [1:0]   cfg_target,
-  input  logic [10:0]  cfg_index,
+  input  logic [9:0]   cfg_index,
   input  logic [15:0]  cfg_data,
   input  logic         forward_read,
   input  logic [7:0]   forward_address,
   input  logic         inverse_read,
   input  logic [7:0]   inverse_address,
   output logic         load_write,
-  output logic [127:0] word
+  output logic [63:0]  word
 );
 
   logic             offset_entry;
@@ -23,7 +23,7 @@ module rebin_offset_table (
   logic             table_enable;
   logic             table_write;
   logic [7:0]       table_address;
-  logic [127:0]     table_data;
+  logic [63:0]      table_data;
   logic             read_done;
   logic [127:0]     read_data;
   logic             data_clk;
@@ -53,7 +53,7 @@ module rebin_offset_table (
     if (!rst_n) begin
       table_data <= '0;
     end else begin
-      table_data <= {16'h0000, cfg_data, 16'h0000, staging[2], 16'h0000, staging[1], 16'h0000, staging[0]};
+      table_data <= {cfg_data, staging[2], staging[1], staging[0]};
     end
   end
 
@@ -80,12 +80,14 @@ module rebin_offset_table (
     end
   end
 
+  // Entry c mod 4 of a word sits in the low half of 32-bit slot c mod 4,
+  // and the high halves are written as 0.
   sram_256x128 u_table (
     .clk        (clk),
     .enable     (table_enable),
     .write      (table_write),
     .address    (table_address),
-    .write_data (table_data),
+    .write_data ({16'h0000, table_data[63:48], 16'h0000, table_data[47:32], 16'h0000, table_data[31:16], 16'h0000, table_data[15:0]}),
     .read_data  (read_data)
   );
 
@@ -102,7 +104,7 @@ module rebin_offset_table (
     if (!rst_n) begin
       word <= '0;
     end else begin
-      word <= read_data;
+      word <= {read_data[111:96], read_data[79:64], read_data[47:32], read_data[15:0]};
     end
   end
 

@@ -7,12 +7,13 @@ module rebin_row_banks (
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic [15:0]       forward_enable,
-  input  logic [15:0][7:0]  forward_address,
-  input  logic [15:0]       read_enable,
+  input  logic [5:0]        forward_word,
+  input  logic [15:0][1:0]  forward_slot,
+  input  logic [3:0]        read_group,
   input  logic [7:0]        read_address,
-  input  logic [15:0]       write_enable,
+  input  logic [3:0]        write_group,
   input  logic [7:0]        write_address,
-  input  logic [15:0]       merge_load,
+  input  logic [3:0]        merge_group,
   input  logic [15:0][63:0] merge_data,
   output logic [15:0][63:0] capture
 );
@@ -36,13 +37,13 @@ module rebin_row_banks (
         bank_address <= '0;
         read_done    <= 1'b0;
       end else begin
-        bank_enable <= forward_enable[m] || read_enable[m] || write_enable[m];
-        bank_write  <= write_enable[m] && !forward_enable[m];
+        bank_enable <= forward_enable[m] || read_group[m / 4] || write_group[m / 4];
+        bank_write  <= write_group[m / 4] && !forward_enable[m];
         if (forward_enable[m]) begin
-          bank_address <= forward_address[m];
-        end else if (write_enable[m]) begin
+          bank_address <= {forward_word, forward_slot[m]};
+        end else if (write_group[m / 4]) begin
           bank_address <= write_address;
-        end else if (read_enable[m]) begin
+        end else if (read_group[m / 4]) begin
           bank_address <= read_address;
         end
         read_done <= bank_enable && !bank_write;
@@ -51,7 +52,7 @@ module rebin_row_banks (
 
     clock_gate u_data_gate (
       .clk          (clk),
-      .enable       (merge_load[m]),
+      .enable       (merge_group[m / 4]),
       .reset_active (!rst_n),
       .scan_en      (scan_en),
       .gated_clk    (data_clk)

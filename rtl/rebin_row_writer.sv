@@ -12,74 +12,99 @@ module rebin_row_writer (
   input  logic [9:0]        row_low,
   output logic              beat_issue,
   output logic              beat_free,
-  output logic [15:0]       read_enable,
+  output logic [3:0]        read_group,
   output logic [7:0]        read_address,
-  output logic [15:0]       write_enable,
+  output logic [3:0]        write_group,
   output logic [7:0]        write_address,
-  output logic [15:0]       merge_load,
+  output logic [3:0]        merge_group,
   output logic [15:0][63:0] merge_data,
   output logic [9:0]        rows_written
 );
 
-  // A beat of eight channels covers eight macros that start at macro
-  // 4 x quarter and wrap around the sixteen.
-  function automatic logic [15:0] quarter_mask(input logic [1:0] quarter);
-    logic [15:0] mask;
+  // The macros form four groups of four (group g holds macros 4g to 4g+3).
+  // A beat of eight channels covers groups quarter and quarter+1.
+  function automatic logic [3:0] quarter_groups(input logic [1:0] quarter);
+    logic [3:0] groups;
     case (quarter)
-      2'd0:    mask = 16'h00FF;
-      2'd1:    mask = 16'h0FF0;
-      2'd2:    mask = 16'hFF00;
-      default: mask = 16'hF00F;
+      2'd0:    groups = 4'b0011;
+      2'd1:    groups = 4'b0110;
+      2'd2:    groups = 4'b1100;
+      default: groups = 4'b1001;
     endcase
-    return mask;
+    return groups;
+  endfunction
+
+  // Beat q of row G starts at group quarter = (2 x (q mod 2) + slot) mod 4,
+  // where slot = (G / 4) mod 4 is also the low part of the word address.
+  function automatic logic [1:0] beat_quarter(input logic odd, input logic [1:0] slot);
+    return {odd ^ slot[1], slot[0]};
   endfunction
 
   typedef struct packed {
-    logic [1:0] quarter;
+    logic       odd;
     logic [1:0] lane;
     logic [7:0] address;
     logic       last;
   } beat_tag_t;
 
+  typedef struct packed {
+    logic       odd;
+    logic [7:0] address;
+    logic       last;
+  } write_tag_t;
+
+  // Groups that the forward interpolator holds this cycle
+  logic [3:0] forward_groups;
+
+  for (genvar g = 0; g < 4; g++) begin : g_forward
+    assign forward_groups[g] = |forward_enable[4 * g +: 4];
+  end
+
   // ==========================================================================
   // Read issue
   // ==========================================================================
 
-  logic [9:0]  issue_row;
-  logic [6:0]  issue_beat;
-  logic [15:0] busy;
-  logic [9:0]  row_margin;
-  logic        row_allowed;
-  beat_tag_t   issue_tag;
-  logic [15:0] read_mask;
-  logic        read_go;
+  logic [9:0] issue_row;
+  logic [6:0] issue_beat;
+  logic [3:0] issue_groups;
+  logic       issue_last;
+  logic [9:0] next_row;
+  logic [6:0] next_beat;
+  logic [3:0] busy;
+  logic [9:0] row_margin;
+  logic       row_allowed;
+  logic       read_go;
 
-  assign issue_tag.quarter = {issue_beat[0], 1'b0} + issue_row[3:2];
-  assign issue_tag.lane    = issue_row[1:0];
-  assign issue_tag.address = {issue_beat[6:1], issue_row[3:2]};
-  assign issue_tag.last    = (issue_beat == 7'd127);
+  // The end-of-row flag of the next beat is kept in a register beside its
+  // counters, so that the issue decision does not wait for a compare.
+  assign next_beat    = issue_beat + 7'd1;
+  assign next_row     = issue_last ? issue_row + 10'd1 : issue_row;
+  assign issue_groups = quarter_groups(beat_quarter(issue_beat[0], issue_row[3:2]));
 
-  // Row G may be written once row G-16 is below every row that a pair still
-  // to be forwarded reads.
-  assign row_margin  = row_low - issue_row + 10'd16;
-  assign row_allowed = (row_margin != 10'd0) && !row_margin[9];
-
-  assign read_mask = quarter_mask(issue_tag.quarter);
-  assign read_go   = beat_pending && row_allowed && !(|(read_mask & forward_enable)) && !(|(read_mask & busy));
+  assign read_go = beat_pending && row_allowed && !(|(issue_groups & forward_groups)) && !(|(issue_groups & busy));
 
   assign beat_issue   = read_go;
-  assign read_enable  = read_go ? read_mask : 16'h0000;
-  assign read_address = issue_tag.address;
+  assign read_group   = read_go ? issue_groups : 4'b0000;
+  assign read_address = {issue_beat[6:1], issue_row[3:2]};
+
+  // Row G may be written once row G-16 is below every row that a pair still
+  // to be forwarded reads. The check is registered and skips the cycle
+  // after a row change, when it still describes the previous row.
+  assign row_margin = row_low - issue_row + 10'd16;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_row  <= '0;
-      issue_beat <= '0;
-    end else if (read_go) begin
-      issue_beat <= issue_beat + 7'd1;
-      if (issue_tag.last) begin
-        issue_row <= issue_row + 10'd1;
+      issue_row     <= '0;
+      issue_beat    <= '0;
+      issue_last    <= 1'b0;
+      row_allowed   <= 1'b0;
+    end else begin
+      if (read_go) begin
+        issue_row     <= next_row;
+        issue_beat    <= next_beat;
+        issue_last    <= (next_beat == 7'd127);
       end
+      row_allowed <= (row_margin != 10'd0) && !row_margin[9] && !(read_go && issue_last);
     end
   end
 
@@ -95,12 +120,15 @@ module rebin_row_writer (
       stage_valid <= '0;
       stage_tag   <= '0;
     end else begin
-      stage_valid[1] <= read_go;
-      stage_tag[1]   <= issue_tag;
-      stage_valid[2] <= stage_valid[1];
-      stage_tag[2]   <= stage_tag[1];
-      stage_valid[3] <= stage_valid[2];
-      stage_tag[3]   <= stage_tag[2];
+      stage_valid[1]         <= read_go;
+      stage_tag[1].odd     <= issue_beat[0];
+      stage_tag[1].lane    <= issue_row[1:0];
+      stage_tag[1].address <= read_address;
+      stage_tag[1].last    <= issue_last;
+      stage_valid[2]       <= stage_valid[1];
+      stage_tag[2]         <= stage_tag[1];
+      stage_valid[3]       <= stage_valid[2];
+      stage_tag[3]         <= stage_tag[2];
     end
   end
 
@@ -108,14 +136,18 @@ module rebin_row_writer (
   // Merge
   // ==========================================================================
 
-  assign beat_free  = stage_valid[3];
-  assign merge_load = stage_valid[3] ? quarter_mask(stage_tag[3].quarter) : 16'h0000;
+  logic [1:0] merge_quarter;
+
+  assign beat_free     = stage_valid[3];
+  assign merge_quarter = beat_quarter(stage_tag[3].odd, stage_tag[3].address[1:0]);
+  assign merge_group   = stage_valid[3] ? quarter_groups(merge_quarter) : 4'b0000;
 
   for (genvar m = 0; m < 16; m++) begin : g_merge
     logic [1:0]  relative;
     logic [15:0] sample;
 
-    assign relative = 2'(m / 4) - stage_tag[3].quarter;
+    // Channel j of the beat sits in group quarter + j / 4
+    assign relative = 2'(m / 4) - merge_quarter;
     assign sample   = relative[0] ? head_data[16 * (4 + m % 4) +: 16] : head_data[16 * (m % 4) +: 16];
 
     always_comb begin
@@ -130,23 +162,28 @@ module rebin_row_writer (
 
   // Merged beats wait here while the forward interpolator holds one of
   // their macros. Their data waits in the bank write registers.
-  logic [1:0]      queue_valid;
-  beat_tag_t [1:0] queue_tag;
-  logic            candidate_valid;
-  beat_tag_t       candidate_tag;
-  logic [15:0]     write_mask;
-  logic            write_go;
-  logic            queue_pop;
-  logic            queue_push;
-  logic [1:0]      next_valid;
-  beat_tag_t [1:0] next_tag;
+  logic [1:0]       queue_valid;
+  write_tag_t [1:0] queue_tag;
+  write_tag_t       merged_tag;
+  logic             candidate_valid;
+  write_tag_t       candidate_tag;
+  logic [3:0]       candidate_groups;
+  logic             write_go;
+  logic             queue_pop;
+  logic             queue_push;
+  logic [1:0]       next_valid;
+  write_tag_t [1:0] next_tag;
 
-  assign candidate_valid = queue_valid[0] || stage_valid[3];
-  assign candidate_tag   = queue_valid[0] ? queue_tag[0] : stage_tag[3];
-  assign write_mask      = quarter_mask(candidate_tag.quarter);
-  assign write_go        = candidate_valid && !(|(write_mask & forward_enable));
+  assign merged_tag.odd     = stage_tag[3].odd;
+  assign merged_tag.address = stage_tag[3].address;
+  assign merged_tag.last    = stage_tag[3].last;
 
-  assign write_enable  = write_go ? write_mask : 16'h0000;
+  assign candidate_valid  = queue_valid[0] || stage_valid[3];
+  assign candidate_tag    = queue_valid[0] ? queue_tag[0] : merged_tag;
+  assign candidate_groups = quarter_groups(beat_quarter(candidate_tag.odd, candidate_tag.address[1:0]));
+  assign write_go         = candidate_valid && !(|(candidate_groups & forward_groups));
+
+  assign write_group   = write_go ? candidate_groups : 4'b0000;
   assign write_address = candidate_tag.address;
 
   assign queue_pop  = write_go && queue_valid[0];
@@ -163,10 +200,10 @@ module rebin_row_writer (
     if (queue_push) begin
       if (!next_valid[0]) begin
         next_valid[0] = 1'b1;
-        next_tag[0]   = stage_tag[3];
+        next_tag[0]   = merged_tag;
       end else begin
         next_valid[1] = 1'b1;
-        next_tag[1]   = stage_tag[3];
+        next_tag[1]   = merged_tag;
       end
     end
   end
@@ -180,7 +217,7 @@ module rebin_row_writer (
     end else begin
       queue_valid <= next_valid;
       queue_tag   <= next_tag;
-      busy        <= (busy & ~write_enable) | read_enable;
+      busy        <= (busy & ~write_group) | read_group;
       if (write_go && candidate_tag.last) begin
         rows_written <= rows_written + 10'd1;
       end
