@@ -117,7 +117,7 @@ module filter_lane #(
   logic [7:0][7:0]       write_address;
   logic [7:0]            write_enable;
   logic [1:0]            write_port_valid;
-  logic [7:0][2:0]       read_select;
+  logic [7:0][4:0]       read_select;
   logic [7:0][2:0]       write_select;
   logic [7:0][47:0]      write_data;
   logic [1:0][7:0][47:0] bank_data;
@@ -135,6 +135,7 @@ module filter_lane #(
     .mode_kernel      (mode_kernel),
     .mode_inverse     (mode_inverse),
     .mode_unload      (mode_unload),
+    .read_set         (read_set),
     .read_address     (read_address),
     .read_enable      (read_enable),
     .write_address    (write_address),
@@ -186,8 +187,6 @@ module filter_lane #(
     .rst_n           (reset_n),
     .scan_en         (scan_en),
     .enable          (stage_valid[2]),
-    .mode_load       (mode_load),
-    .read_set        (read_set),
     .shift           (shift),
     .bank_data       (bank_data),
     .read_select     (read_select),
@@ -219,7 +218,7 @@ module filter_lane #(
     .issue_valid          (issue_valid),
     .issue_step           (issue_step),
     .stage_valid          (stage_valid[2:0]),
-    .group_step           (stage_step[2]),
+    .group_step           (stage_step[1]),
     .mode_forward         (mode_forward),
     .mode_kernel          (mode_kernel),
     .twiddle_shift        (twiddle_shift),

@@ -3,8 +3,9 @@
 // ============================================================================
 
 // Point p lives in bank {p[2]^p[10], p[1]^p[9], p[0]} at address p[10:3].
-// Butterfly port k = 2j + port; a crossbar select names a bank on the read
-// side and a butterfly port on the write side.
+// Butterfly port k = 2j + port. A read select holds the load flag, the set
+// and the bank for one butterfly input; a write select names the butterfly
+// output that a bank stores.
 module lane_address (
   input  logic            clk,
   input  logic            rst_n,
@@ -18,12 +19,13 @@ module lane_address (
   input  logic            mode_kernel,
   input  logic            mode_inverse,
   input  logic            mode_unload,
+  input  logic            read_set,
   output logic [7:0][7:0] read_address,
   output logic [7:0]      read_enable,
   output logic [7:0][7:0] write_address,
   output logic [7:0]      write_enable,
   output logic [1:0]      write_port_valid,
-  output logic [7:0][2:0] read_select,
+  output logic [7:0][4:0] read_select,
   output logic [7:0][2:0] write_select
 );
 
@@ -117,14 +119,14 @@ module lane_address (
   always_ff @(posedge select_clk) begin
     for (int j = 0; j < 4; j++) begin
       if (mode_kernel) begin
-        read_select[2 * j] <= {1'(j % 2) ^ select_step[6], 1'(j / 2) ^ select_step[7], 1'b0};
-        read_select[2 * j + 1] <= {1'(j % 2) ^ select_mirror[6], 1'(j / 2) ^ select_mirror[7], 1'b1};
+        read_select[2 * j] <= {1'b0, read_set, 1'(j % 2) ^ select_step[6], 1'(j / 2) ^ select_step[7], 1'b0};
+        read_select[2 * j + 1] <= {1'b0, read_set, 1'(j % 2) ^ select_mirror[6], 1'(j / 2) ^ select_mirror[7], 1'b1};
       end else if (mode_forward) begin
-        read_select[2 * j] <= {select_step[0], 1'(j / 2) ^ select_step[7], 1'(j % 2)};
-        read_select[2 * j + 1] <= {~select_step[0], 1'(j / 2) ^ select_step[7], 1'(j % 2)};
+        read_select[2 * j] <= {mode_load, read_set, select_step[0], 1'(j / 2) ^ select_step[7], 1'(j % 2)};
+        read_select[2 * j + 1] <= {mode_load, read_set, ~select_step[0], 1'(j / 2) ^ select_step[7], 1'(j % 2)};
       end else begin
-        read_select[2 * j] <= {1'(j / 2) ^ select_step[7], 1'(j % 2) ^ select_step[6], 1'b0};
-        read_select[2 * j + 1] <= {1'(j / 2) ^ select_step[7], 1'(j % 2) ^ select_step[6], 1'b1};
+        read_select[2 * j] <= {1'b0, read_set, 1'(j / 2) ^ select_step[7], 1'(j % 2) ^ select_step[6], 1'b0};
+        read_select[2 * j + 1] <= {1'b0, read_set, 1'(j / 2) ^ select_step[7], 1'(j % 2) ^ select_step[6], 1'b1};
       end
     end
   end

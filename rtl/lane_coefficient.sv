@@ -23,6 +23,7 @@ module lane_coefficient (
   output logic [3:0][3:0][8:0]     digit_two
 );
 
+  logic [3:0]            kernel_pass;
   logic [3:0][3:0][16:0] coefficient;
   logic [3:0][3:0][8:0]  negative;
   logic [3:0][3:0][8:0]  one;
@@ -32,9 +33,15 @@ module lane_coefficient (
   // Coefficient select
   // --------------------------------------------------------------------------
 
+  // One copy of the pass flag for each butterfly; it lags by a cycle, which
+  // is safe because a pass starts with the pipeline empty.
+  always_ff @(posedge clk) begin
+    kernel_pass <= {4{mode_kernel}};
+  end
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (mode_kernel) begin
+      if (kernel_pass[j]) begin
         coefficient[j][0] = {kernel_first[j][15], kernel_first[j]};
         coefficient[j][1] = {kernel_second[j][15], kernel_second[j]};
         coefficient[j][2] = {kernel_first[j][15], kernel_first[j]};

@@ -10,6 +10,7 @@ module lane_complex_multiply (
   input  logic                sum_enable,
   input  logic                mode_kernel,
   input  logic [3:0][23:0]    multiplicand,
+  input  logic [3:0][23:0]    multiplicand_negated,
   input  logic [3:0][8:0]     digit_negative,
   input  logic [3:0][8:0]     digit_one,
   input  logic [3:0][8:0]     digit_two,
@@ -23,7 +24,11 @@ module lane_complex_multiply (
   logic [3:0][40:0] tree_carry;
   logic [3:0][40:0] row_sum;
   logic [3:0][40:0] row_carry;
+  logic [3:0][34:0] carry_high;
+  logic [3:0]       carry_four;
   logic [3:0]       round_half;
+  logic             kernel_round;
+  logic [3:0]       partner_off;
   logic             tree_clk;
   logic             sum_clk;
   logic             second_clk;
@@ -49,19 +54,28 @@ module lane_complex_multiply (
   // Stage 4 trees
   // --------------------------------------------------------------------------
 
+  // The pass flag reaches some 350 gates, so each use takes its own copy.
+  // The copies follow the flag a cycle late, which is safe because a pass
+  // starts with the pipeline empty.
+  always_ff @(posedge clk) begin
+    kernel_round <= mode_kernel;
+    partner_off <= {4{mode_kernel}};
+  end
+
   // Each sum that is rounded alone carries its own 2^14: products 0 and 2
   // always, products 1 and 3 only in the kernel pass.
-  assign round_half = {mode_kernel, 1'b1, mode_kernel, 1'b1};
+  assign round_half = {kernel_round, 1'b1, kernel_round, 1'b1};
 
   for (genvar m = 0; m < 4; m++) begin : g_product
     lane_multiplier u_multiplier (
-      .multiplicand   (multiplicand[m]),
-      .digit_negative (digit_negative[m]),
-      .digit_one      (digit_one[m]),
-      .digit_two      (digit_two[m]),
-      .round_half     (round_half[m]),
-      .sum            (tree_sum[m]),
-      .carry          (tree_carry[m])
+      .multiplicand         (multiplicand[m]),
+      .multiplicand_negated (multiplicand_negated[m]),
+      .digit_negative       (digit_negative[m]),
+      .digit_one            (digit_one[m]),
+      .digit_two            (digit_two[m]),
+      .round_half           (round_half[m]),
+      .sum                  (tree_sum[m]),
+      .carry                (tree_carry[m])
     );
   end
 
@@ -73,19 +87,30 @@ module lane_complex_multiply (
     .gated_clk    (tree_clk)
   );
 
+  // Carry bits 0 to 3 and 5 of every tree are always zero, so they are not
+  // stored.
   always_ff @(posedge tree_clk) begin
     row_sum <= tree_sum;
-    row_carry <= tree_carry;
+    for (int m = 0; m < 4; m++) begin
+      carry_high[m] <= tree_carry[m][40:6];
+      carry_four[m] <= tree_carry[m][4];
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      row_carry[m] = {carry_high[m], 1'b0, carry_four[m], 4'd0};
+    end
   end
 
   // --------------------------------------------------------------------------
   // Stage 5 sums
   // --------------------------------------------------------------------------
 
-  assign partner_sum_real = mode_kernel ? 41'd0 : row_sum[1];
-  assign partner_carry_real = mode_kernel ? 41'd0 : row_carry[1];
-  assign partner_sum_imag = mode_kernel ? 41'd0 : row_sum[3];
-  assign partner_carry_imag = mode_kernel ? 41'd0 : row_carry[3];
+  assign partner_sum_real = partner_off[0] ? 41'd0 : row_sum[1];
+  assign partner_carry_real = partner_off[1] ? 41'd0 : row_carry[1];
+  assign partner_sum_imag = partner_off[2] ? 41'd0 : row_sum[3];
+  assign partner_carry_imag = partner_off[3] ? 41'd0 : row_carry[3];
 
   assign merge_sum_real = row_sum[0] ^ row_carry[0] ^ partner_sum_real;
   assign merge_carry_real = ((row_sum[0] & row_carry[0]) | (row_sum[0] & partner_sum_real) | (row_carry[0] & partner_sum_real)) << 1;

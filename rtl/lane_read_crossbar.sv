@@ -7,17 +7,22 @@ module lane_read_crossbar (
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  enable,
-  input  logic                  mode_load,
-  input  logic                  read_set,
   input  logic [1:0]            shift,
   input  logic [1:0][7:0][47:0] bank_data,
-  input  logic [7:0][2:0]       read_select,
+  input  logic [7:0][4:0]       read_select,
   input  logic [3:0][47:0]      load_point,
   output logic [7:0][47:0]      butterfly_input
 );
 
   logic [7:0][47:0] routed;
   logic [7:0][47:0] shifted;
+  logic [7:0][1:0]  port_shift;
+
+  // Each port takes its own copy of the pass shift. The copy lags by a
+  // cycle, which is safe because a pass starts with the pipeline empty.
+  always_ff @(posedge clk) begin
+    port_shift <= {8{shift}};
+  end
 
   // --------------------------------------------------------------------------
   // Routing
@@ -27,10 +32,10 @@ module lane_read_crossbar (
   // port 1, which turns the forward butterfly into x and cmul(x, w).
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      if (mode_load) begin
+      if (read_select[k][4]) begin
         routed[k] = (k % 2 == 0) ? load_point[k / 2] : 48'd0;
       end else begin
-        routed[k] = bank_data[read_set][read_select[k]];
+        routed[k] = bank_data[read_select[k][3]][read_select[k][2:0]];
       end
     end
   end
@@ -46,8 +51,8 @@ module lane_read_crossbar (
         logic signed [24:0] rounded;
 
         value = routed[k][24 * part +: 24];
-        rounded = 25'(value) + 25'({shift == 2'd2, shift == 2'd1});
-        case (shift)
+        rounded = 25'(value) + 25'({port_shift[k] == 2'd2, port_shift[k] == 2'd1});
+        case (port_shift[k])
           2'd1:    shifted[k][24 * part +: 24] = 24'(rounded >>> 1);
           2'd2:    shifted[k][24 * part +: 24] = 24'(rounded >>> 2);
           default: shifted[k][24 * part +: 24] = value;

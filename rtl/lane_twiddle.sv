@@ -32,7 +32,9 @@ module lane_twiddle (
   logic [7:0]  group_mask;
   logic [7:0]  issue_group;
   logic        group_high;
+  logic        forward_pass;
   logic [3:0][1:0] butterfly_slot;
+  logic [3:0][1:0] slot_next;
 
   logic [7:0]  table_a_address;
   logic        table_a_enable;
@@ -88,13 +90,20 @@ module lane_twiddle (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       if (twiddle_shift == 4'd0) begin
-        butterfly_slot[j] = 2'(j);
+        slot_next[j] = 2'(j);
       end else if (twiddle_shift == 4'd1) begin
-        butterfly_slot[j] = 2'(j & 2);
+        slot_next[j] = 2'(j & 2);
       end else begin
-        butterfly_slot[j] = 2'd0;
+        slot_next[j] = 2'd0;
       end
     end
+  end
+
+  // The slots and the direction hold for a whole pass; these copies lag by a
+  // cycle, which is safe because a pass starts with the pipeline empty.
+  always_ff @(posedge clk) begin
+    butterfly_slot <= slot_next;
+    forward_pass <= mode_forward;
   end
 
   // --------------------------------------------------------------------------
@@ -171,7 +180,9 @@ module lane_twiddle (
 
   // g < 128:  C = A[g][j],          S = B[127-g][3-j]
   // g >= 128: C = -B[255-g][3-j],   S = A[g-128][j]
-  assign group_high = group_step[7] & group_mask[7];
+  always_ff @(posedge clk) begin
+    group_high <= group_step[7] & group_mask[7];
+  end
 
   clock_gate u_twiddle_gate (
     .clk          (clk),
@@ -182,14 +193,16 @@ module lane_twiddle (
   );
 
   for (genvar j = 0; j < 4; j++) begin : g_butterfly
+    logic [1:0]  mirror_slot;
     logic [15:0] entry_a;
     logic [15:0] entry_b;
     logic [16:0] cosine;
     logic [16:0] sine;
     logic [16:0] sine_negated;
 
+    assign mirror_slot = ~butterfly_slot[j];
     assign entry_a = word_a[16 * butterfly_slot[j] +: 16];
-    assign entry_b = word_b[16 * (2'd3 - butterfly_slot[j]) +: 16];
+    assign entry_b = word_b[16 * mirror_slot +: 16];
     assign cosine = group_high ? (17'd0 - {1'b0, entry_b}) : {1'b0, entry_a};
     assign sine = group_high ? {1'b0, entry_a} : {1'b0, entry_b};
     assign sine_negated = group_high ? (17'd0 - {1'b0, entry_a}) : (17'd0 - {1'b0, entry_b});
@@ -197,8 +210,8 @@ module lane_twiddle (
     // The forward twiddle is (C, -S), the inverse (C, +S).
     always_ff @(posedge twiddle_clk) begin
       twiddle_real[j] <= cosine;
-      twiddle_imag[j] <= mode_forward ? sine_negated : sine;
-      twiddle_imag_negated[j] <= mode_forward ? sine : sine_negated;
+      twiddle_imag[j] <= forward_pass ? sine_negated : sine;
+      twiddle_imag_negated[j] <= forward_pass ? sine : sine_negated;
     end
   end
 

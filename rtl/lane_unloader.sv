@@ -17,7 +17,14 @@ module lane_unloader (
 );
 
   logic [1:0][3:0][23:0] scaled;
+  logic [1:0][3:0][4:0]  part_shift;
   logic                  result_clk;
+
+  // Each part takes its own copy of the shift, which is set when the unload
+  // pass starts, long before its first value arrives.
+  always_ff @(posedge clk) begin
+    part_shift <= {8{output_shift}};
+  end
 
   // --------------------------------------------------------------------------
   // Scaling
@@ -30,7 +37,7 @@ module lane_unloader (
         logic signed [57:0] widened;
 
         value = result_first[j][27 * part +: 27];
-        widened = 58'(value) <<< output_shift;
+        widened = 58'(value) <<< part_shift[part][j];
         if (widened[57:31] == {27{widened[57]}}) begin
           scaled[part][j] = widened[31:8];
         end else if (value[26]) begin
