@@ -21,6 +21,7 @@ module rebin (
   input  logic         run,
   input  logic [7:0]   offset_min,
   input  logic [7:0]   offset_max,
+  output logic [15:0]  pair_cycles,
   output logic         pair_valid0,
   output logic [127:0] pair_data0,
   input  logic         pair_ready0,
@@ -314,6 +315,14 @@ module rebin (
 
     assign pair_data_q[i] = pair_held;
   end
+
+  rebin_pair_timer u_pair_timer (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .pair_valid  (pair_valid_q),
+    .lane_done   (lane_done),
+    .pair_cycles (pair_cycles)
+  );
 
   assign pair_valid0 = pair_valid_q[0];
   assign pair_valid1 = pair_valid_q[1];

@@ -2,7 +2,9 @@
 // rebin_dispatch.sv : line-pair dispatch to the four filter lanes
 // ============================================================================
 
-module rebin_dispatch (
+module rebin_dispatch #(
+  parameter int SPACING = 1088
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       run,
@@ -31,12 +33,13 @@ module rebin_dispatch (
     return row[7:0];
   endfunction
 
-  logic [8:0] low_pair;
-  logic [3:0] busy;
-  logic [9:0] row_need;
-  logic [9:0] row_margin;
-  logic       rows_ready;
-  logic [1:0] lane;
+  logic [8:0]  low_pair;
+  logic [3:0]  busy;
+  logic [9:0]  row_need;
+  logic [9:0]  row_margin;
+  logic        rows_ready;
+  logic [1:0]  lane;
+  logic [10:0] spacing_left;
 
   // Pair pointers
   always_ff @(posedge clk) begin
@@ -64,8 +67,26 @@ module rebin_dispatch (
   // a forward pass cover.
   assign lane       = dispatched[1:0];
   assign row_margin = rows_written - row_need;
-  assign start      = run && forward_idle && pair_ready[lane] && !busy[lane] && rows_ready;
+  assign start      = run && forward_idle && pair_ready[lane] && !busy[lane] && rows_ready && (spacing_left == 11'd0);
   assign start_pair = dispatched[6:0];
+
+  // Dispatch spacing
+  // Pairs leave at least SPACING cycles apart. At an offset spread of 5 the
+  // line window takes the results of a pair only after the previous pair is
+  // collected and two more rows are sent, about 1,040 cycles with a forward
+  // pass between them. Pairs sent closer together, as the first four of a
+  // view would be, keep their lanes waiting on result_ready and stretch the
+  // pair time past 6,700 cycles. At the lanes' own rate of one pair per
+  // 1,525 cycles the spacing never holds a dispatch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing_left <= '0;
+    end else if (start) begin
+      spacing_left <= 11'(SPACING - 1);
+    end else if (spacing_left != 11'd0) begin
+      spacing_left <= spacing_left - 11'd1;
+    end
+  end
 
   // A lane stays busy from dispatch until the last result beat of its pair
   always_ff @(posedge clk) begin

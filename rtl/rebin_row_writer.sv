@@ -22,35 +22,37 @@ module rebin_row_writer (
 );
 
   // The macros form four groups of four (group g holds macros 4g to 4g+3).
-  // A beat of eight channels covers groups quarter and quarter+1.
-  function automatic logic [3:0] quarter_groups(input logic [1:0] quarter);
-    logic [3:0] groups;
-    case (quarter)
-      2'd0:    groups = 4'b0011;
-      2'd1:    groups = 4'b0110;
-      2'd2:    groups = 4'b1100;
-      default: groups = 4'b1001;
-    endcase
-    return groups;
+  // Beat q of row G covers groups quarter and quarter+1, where quarter =
+  // (2 x (q mod 2) + slot) mod 4 and slot = (G / 4) mod 4 is also the low
+  // part of the word address. The groups are kept as two code bits, quarter
+  // bit 1 and the parity of the quarter, from which they follow by inversion.
+  typedef struct packed {
+    logic high;
+    logic parity;
+  } group_code_t;
+
+  function automatic group_code_t group_code(input logic odd, input logic [1:0] slot);
+    group_code_t code;
+    code.high   = odd ^ slot[1];
+    code.parity = odd ^ slot[1] ^ slot[0];
+    return code;
   endfunction
 
-  // Beat q of row G starts at group quarter = (2 x (q mod 2) + slot) mod 4,
-  // where slot = (G / 4) mod 4 is also the low part of the word address.
-  function automatic logic [1:0] beat_quarter(input logic odd, input logic [1:0] slot);
-    return {odd ^ slot[1], slot[0]};
+  function automatic logic [3:0] code_groups(input group_code_t code);
+    return {code.high, code.parity, !code.high, !code.parity};
   endfunction
 
   typedef struct packed {
-    logic       odd;
-    logic [1:0] lane;
-    logic [7:0] address;
-    logic       last;
+    group_code_t code;
+    logic [1:0]  lane;
+    logic [7:0]  address;
+    logic        last;
   } beat_tag_t;
 
   typedef struct packed {
-    logic       odd;
-    logic [7:0] address;
-    logic       last;
+    group_code_t code;
+    logic [7:0]  address;
+    logic        last;
   } write_tag_t;
 
   // Groups that the forward interpolator holds this cycle
@@ -66,20 +68,22 @@ module rebin_row_writer (
 
   logic [9:0] issue_row;
   logic [6:0] issue_beat;
-  logic [3:0] issue_groups;
-  logic       issue_last;
-  logic [9:0] next_row;
-  logic [6:0] next_beat;
+  group_code_t issue_code;
+  logic [3:0]  issue_groups;
+  logic        issue_last;
+  logic [9:0]  next_row;
+  logic [6:0]  next_beat;
   logic [3:0] busy;
   logic [9:0] row_margin;
   logic       row_allowed;
   logic       read_go;
 
-  // The end-of-row flag of the next beat is kept in a register beside its
-  // counters, so that the issue decision does not wait for a compare.
+  // The group code and end-of-row flag of the next beat are kept in
+  // registers beside its counters, so that the issue decision starts from
+  // them.
   assign next_beat    = issue_beat + 7'd1;
   assign next_row     = issue_last ? issue_row + 10'd1 : issue_row;
-  assign issue_groups = quarter_groups(beat_quarter(issue_beat[0], issue_row[3:2]));
+  assign issue_groups = code_groups(issue_code);
 
   assign read_go = beat_pending && row_allowed && !(|(issue_groups & forward_groups)) && !(|(issue_groups & busy));
 
@@ -96,12 +100,14 @@ module rebin_row_writer (
     if (!rst_n) begin
       issue_row     <= '0;
       issue_beat    <= '0;
+      issue_code    <= group_code(1'b0, 2'd0);
       issue_last    <= 1'b0;
       row_allowed   <= 1'b0;
     end else begin
       if (read_go) begin
         issue_row     <= next_row;
         issue_beat    <= next_beat;
+        issue_code    <= group_code(next_beat[0], next_row[3:2]);
         issue_last    <= (next_beat == 7'd127);
       end
       row_allowed <= (row_margin != 10'd0) && !row_margin[9] && !(read_go && issue_last);
@@ -121,7 +127,7 @@ module rebin_row_writer (
       stage_tag   <= '0;
     end else begin
       stage_valid[1]         <= read_go;
-      stage_tag[1].odd     <= issue_beat[0];
+      stage_tag[1].code    <= issue_code;
       stage_tag[1].lane    <= issue_row[1:0];
       stage_tag[1].address <= read_address;
       stage_tag[1].last    <= issue_last;
@@ -139,8 +145,8 @@ module rebin_row_writer (
   logic [1:0] merge_quarter;
 
   assign beat_free     = stage_valid[3];
-  assign merge_quarter = beat_quarter(stage_tag[3].odd, stage_tag[3].address[1:0]);
-  assign merge_group   = stage_valid[3] ? quarter_groups(merge_quarter) : 4'b0000;
+  assign merge_quarter = {stage_tag[3].code.high, stage_tag[3].address[0]};
+  assign merge_group   = stage_valid[3] ? code_groups(stage_tag[3].code) : 4'b0000;
 
   for (genvar m = 0; m < 16; m++) begin : g_merge
     logic [1:0]  relative;
@@ -174,13 +180,13 @@ module rebin_row_writer (
   logic [1:0]       next_valid;
   write_tag_t [1:0] next_tag;
 
-  assign merged_tag.odd     = stage_tag[3].odd;
+  assign merged_tag.code    = stage_tag[3].code;
   assign merged_tag.address = stage_tag[3].address;
   assign merged_tag.last    = stage_tag[3].last;
 
   assign candidate_valid  = queue_valid[0] || stage_valid[3];
   assign candidate_tag    = queue_valid[0] ? queue_tag[0] : merged_tag;
-  assign candidate_groups = quarter_groups(beat_quarter(candidate_tag.odd, candidate_tag.address[1:0]));
+  assign candidate_groups = code_groups(candidate_tag.code);
   assign write_go         = candidate_valid && !(|(candidate_groups & forward_groups));
 
   assign write_group   = write_go ? candidate_groups : 4'b0000;
