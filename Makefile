@@ -95,7 +95,7 @@ $(call stamp,$(BUILD)/$(1)/floorplan.sum,$(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/o
 
 $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/floorplan.sum
 	@echo "floorplan: $(1)"
-	rm -rf $(BUILD)/$(1)/flow
+	flock $(BUILD)/$(1)/.lock rm -rf $(BUILD)/$(1)/flow
 	$$(call layout,$(1),do-yosys do-1_synth do-floorplan,$(BUILD)/$(1)/floorplan.log)
 	cp $$($(1)_RESULTS)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.odb
 	$$(call layout_script,$(1),$(FLOW_HOME)/scripts/write_def.tcl,$(BUILD)/$(1)/floorplan_def.log,\
@@ -128,10 +128,11 @@ $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/abstract.sd
 		ABSTRACT_SDC=$(CURDIR)/$(BUILD)/$(1)/abstract.sdc ABSTRACT_DIR=$(CURDIR)/$(BUILD)/$(1) ABSTRACT_LEF=0)
 
 # Picture of the placed layout
-doc/images/$(1)_placed.png: $(BUILD)/$(1)/3_place.def $(COMMON)/picture.tcl
+doc/images/$(1)_placed.png: $(BUILD)/$(1)/3_place.def $(COMMON)/picture.tcl $(COMMON)/shrink_png.py
 	@mkdir -p $$(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/3_place.def PICTURE_PNG=$$@ PICTURE_WIDTH=600 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/3_place.def PICTURE_PNG=$(CURDIR)/$(BUILD)/$(1)/placed.png \
 		$(PICTURE_EXE) -no_init -exit $(COMMON)/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	$(PYTHON) $(COMMON)/shrink_png.py $(BUILD)/$(1)/placed.png $$@
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)

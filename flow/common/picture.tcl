@@ -13,12 +13,15 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
+# Cells are drawn only at a quarter of a micron to the pixel or finer.
+# Layers and supply nets are left out, so that the picture shows the
+# macros, the placement and the pins.
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        lappend options -display_option [list Layers/[$layer getName] false]
+    }
+}
+lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 
-save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
