@@ -16,7 +16,7 @@ THREADS    ?= 6
 
 # $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR)
 define synthesize
-	$(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) > $(4)/synth.log 2>&1
+	flock $(4)/.lock $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) > $(4)/synth.log 2>&1
 endef
 
 # ----------------------------------------------------------------------------
@@ -30,16 +30,19 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) \
 	NUM_CORES=$(THREADS) $(PNR_OPTIONS)
 
+# A lock per level keeps two make runs from working on one level at once.
+LAYOUT_LOCK = flock $(CURDIR)/build/$(1)/.lock
+
 # $(call layout,LEVEL,FLOW_TARGETS,LOG)
 define layout
-	$(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	$(LAYOUT_LOCK) $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 		WORK_HOME=$(CURDIR)/build/$(1)/flow BUILD_DIR=$(CURDIR)/build/$(1) \
 		DONT_USE_CELLS="$(FLOW_DONT_USE)" $(2) > $(3) 2>&1
 endef
 
 # $(call layout_script,LEVEL,SCRIPT,LOG,VARIABLES): one session of the router
 define layout_script
-	$(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	$(LAYOUT_LOCK) $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 		WORK_HOME=$(CURDIR)/build/$(1)/flow BUILD_DIR=$(CURDIR)/build/$(1) \
 		DONT_USE_CELLS="$(FLOW_DONT_USE)" $(4) run RUN_SCRIPT=$(2) > $(3) 2>&1
 endef
