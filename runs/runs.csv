@@ -1,0 +1,7 @@
+run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,utilization,commit
+00,filter_lane,synthesis,-1,,,,,16384,,da063bb
+01,rebin,placement,-156.9,-691063.8,9.5,464,,6490.2,0.62,uncommitted
+02,rebin,placement,22.1,0.0,6.3,207,,6461.5,0.62,e826785
+03,filter_lane,placement,13.1,0.0,4.7,,,7049.7,0.64,e826785
+04,filter_lane,placement,16.7,0.0,1.5,17,,7412.3,0.64,e826785
+05,rebin,placement,15.9,0.0,6.7,326,,6442.3,0.61,e826785
