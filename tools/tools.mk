@@ -23,8 +23,9 @@ endef
 # Layout, through the flow scripts with the router in place of openroad
 # ----------------------------------------------------------------------------
 
-# Options of the router's own, in the flow's variables
-PNR_OPTIONS =
+# Options of the router's own, in the flow's variables, and its table of
+# failing paths after placement
+PNR_OPTIONS = PLACE_TRIAGE_TCL=$(CURDIR)/tools/place_triage.tcl
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) \
