@@ -103,7 +103,7 @@ $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/floorplan.sum
 
 # Placement: global placement, scan stitching, pins, repair and legalization
 $(call stamp,$(BUILD)/$(1)/place.sum,$(BUILD)/$(1)/2_floorplan.def flow/$(1)/config.mk $(COMMON)/common.mk \
-	$(COMMON)/scan_stitch.tcl $(COMMON)/report_place.tcl tools/tools.mk,$(FLOW_DONT_USE))
+	$(COMMON)/scan_stitch.tcl $(COMMON)/report_place.tcl tools/tools.mk tools/place_triage.tcl,$(FLOW_DONT_USE))
 
 $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/place.sum
 	@echo "placement: $(1)"

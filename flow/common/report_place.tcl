@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/place_hold.rpt
-report_failing_paths -format tsv -max_count 200 -file $out/place_failing.tsv
+source_env_var_if_exists PLACE_TRIAGE_TCL
 
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
