@@ -55,6 +55,7 @@ module rebin (
   // Reset and input registers
   // ==========================================================================
 
+  // The reset enters through a port register like every other input
   logic reset_n;
 
   always_ff @(posedge clk) begin
