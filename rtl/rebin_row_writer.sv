@@ -66,17 +66,17 @@ module rebin_row_writer (
   // Read issue
   // ==========================================================================
 
-  logic [9:0] issue_row;
-  logic [6:0] issue_beat;
+  logic [9:0]  issue_row;
+  logic [6:0]  issue_beat;
   group_code_t issue_code;
   logic [3:0]  issue_groups;
   logic        issue_last;
   logic [9:0]  next_row;
   logic [6:0]  next_beat;
-  logic [3:0] busy;
-  logic [9:0] row_margin;
-  logic       row_allowed;
-  logic       read_go;
+  logic [3:0]  busy;
+  logic [9:0]  row_margin;
+  logic        row_allowed;
+  logic        read_go;
 
   // The group code and end-of-row flag of the next beat are kept in
   // registers beside its counters, so that the issue decision starts from
@@ -98,17 +98,17 @@ module rebin_row_writer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_row     <= '0;
-      issue_beat    <= '0;
-      issue_code    <= group_code(1'b0, 2'd0);
-      issue_last    <= 1'b0;
-      row_allowed   <= 1'b0;
+      issue_row   <= '0;
+      issue_beat  <= '0;
+      issue_code  <= group_code(1'b0, 2'd0);
+      issue_last  <= 1'b0;
+      row_allowed <= 1'b0;
     end else begin
       if (read_go) begin
-        issue_row     <= next_row;
-        issue_beat    <= next_beat;
-        issue_code    <= group_code(next_beat[0], next_row[3:2]);
-        issue_last    <= (next_beat == 7'd127);
+        issue_row  <= next_row;
+        issue_beat <= next_beat;
+        issue_code <= group_code(next_beat[0], next_row[3:2]);
+        issue_last <= (next_beat == 7'd127);
       end
       row_allowed <= (row_margin != 10'd0) && !row_margin[9] && !(read_go && issue_last);
     end
@@ -126,7 +126,7 @@ module rebin_row_writer (
       stage_valid <= '0;
       stage_tag   <= '0;
     end else begin
-      stage_valid[1]         <= read_go;
+      stage_valid[1]       <= read_go;
       stage_tag[1].code    <= issue_code;
       stage_tag[1].lane    <= issue_row[1:0];
       stage_tag[1].address <= read_address;
