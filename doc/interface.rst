@@ -193,6 +193,11 @@ beat to its last output beat. Memory loads are taken only while
 view also needs all three memories valid, and ``in_ready`` stays low at a view
 boundary until they are.
 
+Offsets at the extremes of the legal range can leave some filtered lines of a
+view unused by any row. The view's output can then end while the pairs that
+make those lines are still being filtered. Their results are discarded, and a
+load taken at that time affects no output.
+
 The normal start is: load OFFSET, KERNEL and TWIDDLE, check that STATUS bits 1
 to 3 are set, then write ``CTRL.hold = 0``. To reload a table between views,
 write ``CTRL.hold = 1``, wait for ``STATUS.drained``, load, and clear ``hold``.
