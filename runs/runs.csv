@@ -5,3 +5,4 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 03,filter_lane,placement,13.1,0.0,4.7,,,7049.7,0.64,e826785
 04,filter_lane,placement,16.7,0.0,1.5,17,,7412.3,0.64,e826785
 05,rebin,placement,15.9,0.0,6.7,326,,6442.3,0.61,e826785
+06,filter_lane,clock tree (trial),-3.9,-10.7,15.0,,,,0.64,30f400b
