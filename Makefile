@@ -75,7 +75,7 @@ $(1)-abstract:  $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)
 $(1)-picture:   doc/images/$(1)_placed.png
 
 # Synthesis
-$(call stamp,$(BUILD)/$(1)/synth.sum,$$($(1)_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk,$(THREADS))
+$(call stamp,$(BUILD)/$(1)/synth.sum,$$($(1)_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk,)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sum
 	@echo "synthesis: $(1)"
