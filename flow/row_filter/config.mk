@@ -1,0 +1,73 @@
+# ============================================================================
+# config.mk : flow settings of the row_filter top level
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME     = row_filter
+export DESIGN_NICKNAME = row_filter
+export PLATFORM        = asap7
+export PROJECT_DIR
+export BUILD_DIR ?= $(PROJECT_DIR)/build/row_filter
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/1_synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/row_filter.sdc
+export FLOW_SDC_FILE       = $(SDC_FILE)
+
+# Placed abstracts of the partitions: a LEF and a slow and a fast Liberty each
+PARTITIONS      = filter_lane rebin
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build
+export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)/$(p).lef)
+PARTITION_SLOW_LIBS    = $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)/$(p)_slow.lib)
+PARTITION_FAST_LIBS    = $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)/$(p)_fast.lib)
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline, partitions, pin groups and grid pitch (floorplan.py)
+export FLOORPLAN_PLAN = $(BUILD_DIR)/plan/plan.tcl
+-include $(BUILD_DIR)/plan/plan.mk
+
+# The output register, its clock gates, the out_ready fan-out and the FIFO's
+# read side at the north-east corner, and the FIFO entries under them
+export OUTPUT_REGISTER_CELLS = u_output.* u_output_fifo.u_read_gate.* u_output_fifo.read_pointer*
+export OUTPUT_FIFO_CELLS     = u_output_fifo.*
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/partitions.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export TNS_END_PERCENT       = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the tree is built, and timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15

@@ -1,0 +1,67 @@
+# ============================================================================
+# output_region.tcl : output stage against the north-east corner
+# ============================================================================
+
+source $::env(FLOORPLAN_PLAN)
+
+# The output register, its clock gates, the out_ready fan-out and the FIFO's
+# read side stand in a square at the north-east corner, so that out_ready
+# stays short in both pin plans and the ECO revision's 65% budget can be met.
+# The FIFO entries stand in a band under it along the east edge, which keeps
+# the read multiplexer short. The write side is a plain register transfer.
+set density    0.45
+set fifo_width 30.0
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+lassign $plan_core core_x0 core_y0 core_x1 core_y1
+
+# Instances of the patterns that no earlier region took, and their area
+proc region_members {block patterns taken} {
+    set micron  [$block getDbUnitsPerMicron]
+    set members {}
+    set area    0.0
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet $pattern] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst in $taken || $inst in $members} {
+                continue
+            }
+            set master [$inst getMaster]
+            lappend members $inst
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+        }
+    }
+    if {![llength $members]} {
+        error "output_region: no cell matches $patterns"
+    }
+    list $members $area
+}
+
+proc make_region {block name members x0 y0 x1 y1} {
+    set micron [$block getDbUnitsPerMicron]
+    set box [lmap value [list $x0 $y0 $x1 $y1] step {54 270 54 270} {
+        expr {int(round($value * $micron / $step)) * $step}
+    }]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "output_region: %s holds %d cells in %.2f x %.2f um" $name [llength $members] \
+        [expr {([lindex $box 2] - [lindex $box 0]) / double($micron)}] \
+        [expr {([lindex $box 3] - [lindex $box 1]) / double($micron)}]]
+}
+
+# Corner square
+lassign [region_members $block $::env(OUTPUT_REGISTER_CELLS) {}] corner corner_area
+set side [expr {sqrt($corner_area / $density)}]
+set corner_y0 [expr {$core_y1 - $side}]
+make_region $block output_corner $corner [expr {$core_x1 - $side}] $corner_y0 $core_x1 $core_y1
+
+# FIFO band under it
+lassign [region_members $block $::env(OUTPUT_FIFO_CELLS) $corner] fifo fifo_area
+set height [expr {$fifo_area / $density / $fifo_width}]
+make_region $block output_fifo $fifo [expr {$core_x1 - $fifo_width}] [expr {$corner_y0 - $height}] \
+    $core_x1 $corner_y0

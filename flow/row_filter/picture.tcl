@@ -1,0 +1,28 @@
+# ============================================================================
+# picture.tcl : layout picture of the top level from its DEF
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells are drawn only at a quarter of a micron to the pixel or finer.
+# Layers, supply nets and tap cells are left out, so that the picture shows
+# the partitions, the top's own cells, the output regions and the pins.
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        lappend options -display_option [list Layers/[$layer getName] false]
+    }
+}
+lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+lappend options -display_option {Instances/Physical/* false} -display_option {Misc/Regions true}
+
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,136 @@
+# ============================================================================
+# rules.mk : make rules of the row_filter top level
+# ============================================================================
+
+# Included by the root Makefile, after the partitions' rules, with BUILD,
+# PYTHON, THREADS, FLOW_DONT_USE and the tool commands set.
+
+TOP_DIR       = $(BUILD)/row_filter
+TOP_RESULTS   = $(TOP_DIR)/flow/results/asap7/row_filter/base
+TOP_RTL       = $(WRAPPERS) $(sort $(wildcard rtl/top_*.sv)) rtl/row_filter.sv
+TOP_FLOW      = flow/row_filter
+TOP_ODB_PY    = openroad -python -exit
+PLATFORM_LEF  = $(FLOW_HOME)/platforms/asap7/lef
+TOP_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Placed abstracts of the partitions; another folder can stand in for them
+# while they are being built.
+TOP_VIEWS     ?= $(BUILD)
+TOP_LEFS      = $(TOP_VIEWS)/filter_lane/filter_lane.lef $(TOP_VIEWS)/rebin/rebin.lef
+TOP_SLOW_LIBS = $(TOP_VIEWS)/filter_lane/filter_lane_slow.lib $(TOP_VIEWS)/rebin/rebin_slow.lib
+TOP_FAST_LIBS = $(TOP_VIEWS)/filter_lane/filter_lane_fast.lib $(TOP_VIEWS)/rebin/rebin_fast.lib
+
+# Output pins on the east edge, or north for the ECO revision
+OUTPUT_PINS_EDGE ?= east
+
+# Synthesis and layout aim the output stream at the ECO revision's 65% of the
+# period, so that the base layout already meets it. Sign-off and the base
+# revision's reports time it at 55%.
+$(TOP_DIR)/%: export OUTPUT_SHARE = 0.65
+
+TOP_LAYOUT_VARIABLES = PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) OUTPUT_PINS_EDGE=$(OUTPUT_PINS_EDGE)
+
+.PHONY: row_filter row_filter-synth row_filter-floorplan row_filter-place row_filter-reports \
+	row_filter-check row_filter-picture row_filter-clean
+row_filter:           row_filter-place row_filter-reports
+row_filter-synth:     $(TOP_DIR)/1_synth.v
+row_filter-floorplan: $(TOP_DIR)/2_floorplan.def
+row_filter-place:     $(TOP_DIR)/3_place.def
+row_filter-reports:   $(TOP_DIR)/output_budget.txt $(TOP_DIR)/feed_points.toml
+row_filter-check:     $(TOP_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+row_filter-picture:   doc/images/row_filter_placed.png
+
+ifneq ($(wildcard rtl/row_filter.sv),)
+all: row_filter
+endif
+clean: row_filter-clean
+
+# ----------------------------------------------------------------------------
+# Synthesis, with the partitions as cells of their abstracts
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(TOP_DIR)/synth.sum,$(TOP_RTL) constraints/row_filter.sdc $(TOP_SLOW_LIBS) $(TOP_LEFS) \
+	tools/synth.tcl tools/tools.mk,$(THREADS)))
+
+$(TOP_DIR)/1_synth.v: export SYNTH_BLOCK_LIBS = $(abspath $(TOP_SLOW_LIBS))
+$(TOP_DIR)/1_synth.v: export SYNTH_BLOCK_LEFS = $(abspath $(TOP_LEFS))
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sum
+	@echo "synthesis: row_filter"
+	printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_DIR)/rtl.f
+	$(call synthesize,row_filter,$(TOP_DIR)/rtl.f,constraints/row_filter.sdc,$(TOP_DIR))
+	@grep 'FLOW-040' $(TOP_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline and pin plan, partitions, pins, scan flops, taps, grid
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(TOP_DIR)/plan.sum,$(TOP_FLOW)/floorplan.py $(TOP_LEFS),$(OUTPUT_PINS_EDGE)))
+
+$(TOP_DIR)/plan/plan.tcl: $(TOP_DIR)/plan.sum
+	$(TOP_ODB_PY) $(TOP_FLOW)/floorplan.py --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+		--lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(addprefix --lef ,$(TOP_LEFS)) \
+		--output-edge $(OUTPUT_PINS_EDGE) --out $(TOP_DIR)/plan > $(TOP_DIR)/plan.log 2>&1 \
+		|| { cat $(TOP_DIR)/plan.log; exit 1; }
+	@grep -A20 '^die' $(TOP_DIR)/plan.log
+
+$(eval $(call stamp,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/1_synth.v $(TOP_DIR)/plan/plan.tcl \
+	$(TOP_FLOW)/config.mk $(TOP_FLOW)/post_floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/partitions.tcl \
+	$(TOP_FLOW)/output_region.tcl $(TOP_FLOW)/pdn.tcl flow/common/scan_swap.tcl $(TOP_FAST_LIBS) \
+	tools/tools.mk,$(OUTPUT_PINS_EDGE) $(FLOW_DONT_USE)))
+
+# A DEF of each step: outline and pins, partitions, grid
+$(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/floorplan.sum
+	@echo "floorplan: row_filter"
+	flock $(TOP_DIR)/.lock rm -rf $(TOP_DIR)/flow
+	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-yosys do-1_synth do-floorplan,$(TOP_DIR)/floorplan.log)
+	for step in 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn; do \
+		$(call layout_script,row_filter,$(FLOW_HOME)/scripts/write_def.tcl,$(TOP_DIR)/$${step}_def.log,\
+			$(TOP_LAYOUT_VARIABLES) ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/$$step.odb DEF_FILE=$(CURDIR)/$(TOP_DIR)/$$step.def) \
+			|| exit 1; \
+	done
+	cp $(TOP_DIR)/2_4_floorplan_pdn.def $@
+
+$(TOP_DIR)/feed_points.toml: $(TOP_DIR)/2_floorplan.def $(TOP_FLOW)/floorplan.py
+	$(TOP_ODB_PY) $(TOP_FLOW)/floorplan.py --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+		$(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_LEFS)) --out $(TOP_DIR) --feeds $< > $(TOP_DIR)/feed_points.log 2>&1 || { cat $(TOP_DIR)/feed_points.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Placement: global placement, scan stitching, repair and legalization
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(TOP_DIR)/place.sum,$(TOP_DIR)/2_floorplan.def $(TOP_FLOW)/config.mk \
+	$(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/scan.tcl flow/common/report_place.tcl tools/tools.mk,$(FLOW_DONT_USE)))
+
+$(TOP_DIR)/3_place.def: $(TOP_DIR)/place.sum
+	@echo "placement: row_filter"
+	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-place do-3_6_place_repair_timing,$(TOP_DIR)/place.log)
+	$(call layout_script,row_filter,$(FLOW_HOME)/scripts/write_def.tcl,$(TOP_DIR)/3_3_place_gp_def.log,\
+		$(TOP_LAYOUT_VARIABLES) ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb DEF_FILE=$(CURDIR)/$(TOP_DIR)/3_3_place_gp.def)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/3_place.odb
+	$(call layout_script,row_filter,$(CURDIR)/flow/common/report_place.tcl,$(TOP_DIR)/place_report.log,\
+		$(TOP_LAYOUT_VARIABLES) DEF_FILE=$(CURDIR)/$@ REPORT_DIR=$(CURDIR)/$(TOP_DIR))
+
+# Output stream against the base budget and the ECO revision's
+$(TOP_DIR)/output_budget.txt: $(TOP_DIR)/3_place.def scripts/report_output_budget.tcl
+	rm -f $@
+	for share in 0.55 0.65; do \
+		$(call layout_script,row_filter,$(CURDIR)/scripts/report_output_budget.tcl,$(TOP_DIR)/output_budget_$$share.log,\
+			$(TOP_LAYOUT_VARIABLES) ODB_FILE=$(CURDIR)/$(TOP_DIR)/3_place.odb OUTPUT_SHARE=$$share \
+			REPORT_FILE=$(CURDIR)/$@) || exit 1; \
+	done
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+doc/images/row_filter_placed.png: $(TOP_DIR)/3_place.def $(TOP_FLOW)/picture.tcl flow/common/shrink_png.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$(TOP_DIR)/placed.png \
+		PICTURE_LEFS="$(abspath $(TOP_LEFS))" $(PICTURE_EXE) -no_init -exit $(TOP_FLOW)/picture.tcl \
+		> $(TOP_DIR)/picture.log 2>&1
+	$(PYTHON) flow/common/shrink_png.py --factor 4 $(TOP_DIR)/placed.png $@
+
+row_filter-clean:
+	rm -rf $(TOP_DIR)

@@ -1,0 +1,148 @@
+# ============================================================================
+# scan.tcl : scan chains of the top's own registers
+# ============================================================================
+
+# The top's own chains and the clock that each one carries
+set ::scan_chains {20 clk 21 clk 22 reg_clk}
+
+proc scan_net_of_port {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Chains, by location after global placement
+# ----------------------------------------------------------------------------
+
+# The clock port behind a register's clock pin, through buffers and clock gates
+proc scan_clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc scan_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nearest neighbour order from a start point
+proc scan_order {flops start} {
+    lassign $start x y
+    set left $flops
+    set order {}
+    while {[llength $left]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach flop $left {
+            lassign [scan_center $flop] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set flop [lindex $left $best]
+        lappend order $flop
+        lassign [scan_center $flop] x y
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+proc scan_stitch_chains {} {
+    set block [ord::get_db_block]
+
+    # Scan flops by clock, split between the chains of that clock from west to east
+    set by_clock {}
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm SI]
+        if {$iterm eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set clock [scan_clock_root [$inst findITerm CLK]]
+        if {$clock eq ""} {
+            error "scan: no clock port reaches [$inst getName]"
+        }
+        dict lappend by_clock $clock [list [lindex [scan_center $inst] 0] $inst]
+    }
+    set chains {}
+    foreach clock [lsort -unique [dict values $::scan_chains]] {
+        set numbers [dict keys [dict filter $::scan_chains value $clock]]
+        set flops [lmap entry [lsort -integer -index 0 [dict get $by_clock $clock]] {lindex $entry 1}]
+        set size [expr {int(ceil(double([llength $flops]) / [llength $numbers]))}]
+        foreach number $numbers {
+            dict set chains $number [lrange $flops 0 $size-1]
+            set flops [lrange $flops $size end]
+        }
+    }
+
+    foreach {number clock} $::scan_chains {
+        set in_net [scan_net_of_port $block "scan_in\[$number\]"]
+        set out_term [$block findBTerm "scan_out\[$number\]"]
+        set start [[lindex [$in_net getBTerms] 0] getBBox]
+        set order [scan_order [dict get $chains $number] \
+            [list [expr {([$start xMin] + [$start xMax]) / 2}] [$start yMin]]]
+
+        # A chain must not end on a synchronizer's first stage.
+        if {[string match "*stage1*" [[lindex $order end] getName]] && [llength $order] > 1} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        }
+
+        set previous $in_net
+        foreach flop $order {
+            set scan_input [$flop findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set previous [[$flop findITerm QN] getNet]
+        }
+
+        # The scan output leaves its tie for the last flop of the chain.
+        set tie_net [$out_term getNet]
+        $out_term disconnect
+        $out_term connect $previous
+        if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+            foreach iterm [$tie_net getITerms] {
+                if {[llength [$tie_net getITerms]] == 1} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            if {[llength [$tie_net getITerms]] == 0} {
+                odb::dbNet_destroy $tie_net
+            }
+        }
+        puts "scan: chain $number on $clock holds [llength $order] flops"
+    }
+}
