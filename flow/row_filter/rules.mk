@@ -51,7 +51,7 @@ clean: row_filter-clean
 # ----------------------------------------------------------------------------
 
 $(eval $(call stamp,$(TOP_DIR)/synth.sum,$(TOP_RTL) constraints/row_filter.sdc $(TOP_SLOW_LIBS) $(TOP_LEFS) \
-	tools/synth.tcl tools/tools.mk,$(THREADS)))
+	tools/synth.tcl tools/tools.mk,))
 
 $(TOP_DIR)/1_synth.v: export SYNTH_BLOCK_LIBS = $(abspath $(TOP_SLOW_LIBS))
 $(TOP_DIR)/1_synth.v: export SYNTH_BLOCK_LEFS = $(abspath $(TOP_LEFS))
