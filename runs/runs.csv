@@ -6,3 +6,8 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 04,filter_lane,placement,16.7,0.0,1.5,17,,7412.3,0.64,e826785
 05,rebin,placement,15.9,0.0,6.7,326,,6442.3,0.61,e826785
 06,filter_lane,clock tree (trial),-3.9,-10.7,15.0,,,,0.64,30f400b
+07,row_filter,placement (stand-in views),-1522.8,-4092636.5,1.3,,,1770.5,,uncommitted
+08,row_filter,placement (stand-in views),-366.5,-366.5,0.6,,,1591.5,,uncommitted
+09,row_filter,placement,-374.0,-513.9,0.4,,,1648.6,0.68,uncommitted
+10,row_filter,placement,-124.1,-209.0,1.3,7,,1652.9,0.68,cf14b54
+11,row_filter,floorplan check,,,,,,,,dc30c5a
