@@ -37,6 +37,15 @@ set macros {fakeram_256x64 fakeram_256x128}
 foreach macro $macros {
     lappend libs $lib_dir/$macro.lib
 }
+
+# A level that holds hardened partitions reads their slow views as cells.
+set block_libs {}
+set block_lefs {}
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+    set block_libs $::env(SYNTH_BLOCK_LIBS)
+    set block_lefs $::env(SYNTH_BLOCK_LEFS)
+}
+lappend libs {*}$block_libs
 read_liberty -dont_use $dont_use {*}$libs
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -45,6 +54,9 @@ foreach tag $vt_tags {
 }
 foreach macro $macros {
     read_lef $lef_dir/$macro.lef
+}
+foreach lef $block_lefs {
+    read_lef $lef
 }
 
 # ----------------------------------------------------------------------------
