@@ -80,11 +80,9 @@
       "tests/cases/view_a",
       "tests/cases/view_b"
     ],
-    "seconds": 40,
+    "seconds": 37,
     "plusargs": [
-      "+test=workload",
-      "+test=registers",
-      "+test=core_reset"
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

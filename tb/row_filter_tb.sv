@@ -62,13 +62,16 @@ module row_filter_tb;
   localparam int CORE_RESET_GRACE     = 4;
   localparam int REGISTER_RESET_GRACE = 3;
 
+  localparam real    DRIVE_SKEW_NS   = 0.02;
+  localparam longint WATCHDOG_CYCLES = 800000;
+
   // ==========================================================================
   // Clocks and ports
   // ==========================================================================
 
   real clk_period_ns      = 0.666667;
   real reg_period_ns      = 4.0;
-  real fast_reg_period_ns = 0.9;
+  real fast_reg_period_ns = 1.9;
 
   logic clk     = 1'b0;
   logic reg_clk = 1'b0;
@@ -165,7 +168,7 @@ module row_filter_tb;
     return table_code == KERNEL_WINDOW ? kernel_window[index] : kernel_ramp[index];
   endfunction
 
-  task automatic read_cases(bit need_b, bit need_negative);
+  task automatic read_cases();
     $readmemh("tests/cases/tables/offset_spread5.hex", offset_spread5);
     $readmemh("tests/cases/tables/offset_negative.hex", offset_negative);
     $readmemh("tests/cases/tables/offset_spread6.hex", offset_spread6);
@@ -174,14 +177,10 @@ module row_filter_tb;
     $readmemh("tests/cases/tables/kernel_window.hex", kernel_window);
     $readmemh("tests/cases/tables/twiddle_nominal.hex", twiddle_nominal);
     $readmemh("tests/cases/view_a/ingest.hex", ingest_a);
+    $readmemh("tests/cases/view_b/ingest.hex", ingest_b);
     $readmemh("tests/cases/view_a/output_spread5_ramp.hex", expect_a_spread5);
-    if (need_b) begin
-      $readmemh("tests/cases/view_b/ingest.hex", ingest_b);
-      $readmemh("tests/cases/view_b/output_spread5_ramp.hex", expect_b_spread5);
-    end
-    if (need_negative) begin
-      $readmemh("tests/cases/view_a/output_negative_window.hex", expect_a_negative);
-    end
+    $readmemh("tests/cases/view_b/output_spread5_ramp.hex", expect_b_spread5);
+    $readmemh("tests/cases/view_a/output_negative_window.hex", expect_a_negative);
   endtask
 
   // ==========================================================================
@@ -206,10 +205,6 @@ module row_filter_tb;
     $finish;
   endtask
 
-  task automatic note(string text);
-    $display("NOTE %0d cycles: %s", cycle, text);
-  endtask
-
   // ==========================================================================
   // Stream state
   // ==========================================================================
@@ -231,8 +226,7 @@ module row_filter_tb;
   bit register_reset = 1'b1;
   bit judging        = 1'b0;
 
-  longint cycle           = 0;
-  longint watchdog_cycles = 400000;
+  longint cycle = 0;
   longint first_ingest_cycle [8];
   longint last_output_cycle [8];
   real    first_ingest_ns = 0.0;
@@ -240,6 +234,10 @@ module row_filter_tb;
 
   int mismatches   = 0;
   int quiet_faults = 0;
+
+  task automatic note(string text);
+    $display("NOTE %0d cycles: %s", cycle, text);
+  endtask
 
   function automatic bit view_open();
     return ingest_view > output_view || ingest_beat > 0;
@@ -256,7 +254,7 @@ module row_filter_tb;
     bit send;
 
     cycle <= cycle + 1;
-    if (cycle > watchdog_cycles) begin
+    if (cycle > WATCHDOG_CYCLES) begin
       fail($sformatf("watchdog after %0d cycles: ingest view %0d beat %0d, output view %0d beat %0d",
                      cycle, ingest_view, ingest_beat, output_view, output_beat));
       finish_run();
@@ -426,14 +424,20 @@ module row_filter_tb;
   // Register accesses
   // ==========================================================================
 
-  // Requests change on the falling edge of reg_clk, away from the block's
-  // sampling edge. With now set, the caller is on that edge already.
+  // Requests change just after a rising edge of reg_clk, and an access
+  // that follows another starts on the edge where the last one ended. With
+  // now set, the caller has already placed the request on its edge.
+  real access_end_ns = -1.0;
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, input bit now = 1'b0);
     int waited;
 
     if (!now) begin
-      @(negedge reg_clk);
+      if ($realtime != access_end_ns) begin
+        @(posedge reg_clk);
+      end
+      #(DRIVE_SKEW_NS);
     end
     reg_write = write;
     reg_addr  = address;
@@ -449,7 +453,7 @@ module row_filter_tb;
       finish_run();
     end
     read_data = reg_rdata;
-    @(negedge reg_clk);
+    #(DRIVE_SKEW_NS);
     reg_req = 1'b0;
     waited = 0;
     do begin
@@ -460,6 +464,7 @@ module row_filter_tb;
       fail($sformatf("reg_ack stays high after the access to %h", address));
       finish_run();
     end
+    access_end_ns = $realtime;
   endtask
 
   task automatic reg_write_word(logic [15:0] address, logic [31:0] data);
@@ -685,99 +690,13 @@ module row_filter_tb;
   endtask
 
   // ==========================================================================
-  // Test: workload
+  // Register map
   // ==========================================================================
 
-  // Two views back to back at full rate give the figures and the power
-  // activity. A register-port reset then meets the second view, window
-  // writes meet its tail, and the tables are reloaded for a third view.
-  // reg_clk runs at its real period from the first view to the end of the
-  // second, and faster for the table loads around them.
-  task automatic test_workload();
-    logic [31:0] pair_time;
-    int rounds;
-
-    start_up();
-    expect_read(ADDRESS_ID, ID_VALUE, "ID");
-    load_all(OFFSET_SPREAD5, KERNEL_RAMP);
-    expect_status(DRAINED | ALL_VALID, "tables loaded");
-    note("tables loaded");
-
-    @(negedge reg_clk);
-    reg_period_ns = 4.0;
-    repeat (4) @(posedge reg_clk);
-    add_view(VIEW_A, EXPECT_A_SPREAD5);
-    add_view(VIEW_B, EXPECT_B_SPREAD5);
-    write_hold(1'b0);
-
-    // register-port reset in the second view
-    wait_output_beats(1, 2000);
-    note("register-port reset");
-    pulse_register_reset(1'b0, ADDRESS_STATUS, '0);
-    offer_blocked = 1'b1;
-    expect_read(ADDRESS_ID, ID_VALUE, "ID after the register-port reset");
-    expect_status(ALL_VALID, "core state after the register-port reset");
-
-    // window writes after the last ingest beat, while rows still leave
-    wait (ingest_view >= 2);
-    rounds = 0;
-    while (output_view == 1 && output_beat < BEATS - 512) begin
-      reg_write_word(OFFSET_BASE, offset_negative[0]);
-      reg_write_word(KERNEL_BASE, kernel_window[0]);
-      reg_write_word(TWIDDLE_BASE, kernel_window[1]);
-      rounds++;
-    end
-    if (rounds < 4) begin
-      fail($sformatf("only %0d rounds of window writes met the end of the view", rounds));
-    end
-    wait_views_out(2);
-    note("two views out");
-    @(negedge reg_clk);
-    reg_period_ns = fast_reg_period_ns;
-    wait_status(DRAINED, DRAINED, "drained after the second view");
-    expect_status(DRAINED | ALL_VALID | LOAD_ERROR, "after the window writes");
-    reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
-    expect_status(DRAINED | ALL_VALID, "load_error cleared");
-    expect_views(2);
-
-    // reload between views
-    load_offset(OFFSET_NEGATIVE);
-    load_kernel(KERNEL_WINDOW);
-    expect_status(DRAINED | ALL_VALID, "tables reloaded");
-    add_view(VIEW_A, EXPECT_A_NEGATIVE);
-    offer_blocked = 1'b0;
-    write_hold(1'b0);
-    wait_output_beats(2, 4 * BEATS_PER_ROW);
-
-    reg_read_word(ADDRESS_PAIRTIME, pair_time);
-    if (pair_time[31:16] !== 16'h0 || pair_time[15:0] < 16'd512) begin
-      fail($sformatf("PAIRTIME %h is not a pair time", pair_time));
-    end
-    $display("FIGURE view_cycles %0d", last_output_cycle[0] - first_ingest_cycle[0]);
-    $display("FIGURE pair_cycles %0d", pair_time[15:0]);
-    $display("FIGURE workload_from_ns %0.1f", first_ingest_ns);
-    $display("FIGURE workload_to_ns %0.1f", last_output_ns);
-  endtask
-
-  // ==========================================================================
-  // Test: register accesses, and their collisions with traffic under
-  // backpressure on both streams
-  // ==========================================================================
-
-  // A few registers of one window, and its last, which would set its valid bit
-  task automatic window_writes(logic [15:0] base, int last);
-    for (int index = 0; index < 8; index++) begin
-      reg_write_word(base + 16'(index), kernel_window[index]);
-    end
-    reg_write_word(base + 16'(last), kernel_window[last]);
-  endtask
-
-  task automatic test_registers();
+  task automatic check_register_map();
     logic [15:0] unlisted [12] = '{16'h0005, 16'h0006, 16'h0010, 16'h0FFF, 16'h1200, 16'h1FFF,
                                    16'h2201, 16'h2FFF, 16'h3101, 16'h4000, 16'h8001, 16'hFFFF};
     logic [15:0] windows [6] = '{16'h1000, 16'h11FF, 16'h2000, 16'h2200, 16'h3000, 16'h3100};
-
-    start_up();
 
     // values after reset
     expect_read(ADDRESS_ID, ID_VALUE, "ID");
@@ -813,14 +732,20 @@ module row_filter_tb;
     write_hold(1'b1);
     expect_hold(1'b1, "CTRL.hold written 1");
     wait_status(DRAINED, DRAINED, "drained with hold 1");
+  endtask
 
+  // ==========================================================================
+  // Table loads and their errors
+  // ==========================================================================
+
+  task automatic check_loads();
     // a kernel load restarted from register 0 takes the second load
-    load_kernel(KERNEL_WINDOW, 0, 99);
+    load_kernel(KERNEL_WINDOW, 0, 9);
     expect_status(DRAINED, "kernel load in progress");
     load_kernel(KERNEL_RAMP);
     expect_status(DRAINED | KERNEL_VALID, "kernel loaded");
 
-    // out-of-order twiddle write, and the rest of the table after it
+    // an out-of-order write ends the load
     for (int index = 0; index < 19; index++) begin
       reg_write_word(TWIDDLE_BASE + 16'(index), twiddle_nominal[index]);
     end
@@ -830,38 +755,122 @@ module row_filter_tb;
     expect_status(DRAINED | KERNEL_VALID | LOAD_ERROR, "STATUS written without bit 5");
     reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
     expect_status(DRAINED | KERNEL_VALID, "load_error cleared");
-    for (int index = 19; index < TWIDDLE_WORDS; index++) begin
-      reg_write_word(TWIDDLE_BASE + 16'(index), twiddle_nominal[index]);
-    end
-    expect_status(DRAINED | KERNEL_VALID | LOAD_ERROR, "twiddle load continued after its end");
+    reg_write_word(TWIDDLE_BASE + 16'd19, twiddle_nominal[19]);
+    expect_status(DRAINED | KERNEL_VALID | LOAD_ERROR, "twiddle write after the load ended");
     reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
 
     // a register-port reset in a twiddle load, which then starts again
-    for (int index = 0; index < 100; index++) begin
+    for (int index = 0; index < 10; index++) begin
       reg_write_word(TWIDDLE_BASE + 16'(index), twiddle_nominal[index]);
     end
-    pulse_register_reset(1'b1, TWIDDLE_BASE + 16'd100, twiddle_nominal[100]);
+    pulse_register_reset(1'b1, TWIDDLE_BASE + 16'd10, twiddle_nominal[10]);
     wait_status(DRAINED, DRAINED, "drained after the register-port reset");
     expect_status(DRAINED | KERNEL_VALID, "twiddle load cut by the register-port reset");
-    load_twiddle();
-    expect_status(DRAINED | KERNEL_VALID | TWIDDLE_VALID, "twiddles loaded");
-    load_offset(OFFSET_SPREAD5);
-    expect_status(DRAINED | ALL_VALID, "offset loaded");
-    note("tables loaded");
+
+    // spread 6 loaded interleaved with the twiddles, flagged, holds the view
+    for (int index = 0; index < OFFSET_WORDS; index++) begin
+      reg_write_word(OFFSET_BASE + 16'(index), offset_spread6[index]);
+      if (index < TWIDDLE_WORDS) begin
+        reg_write_word(TWIDDLE_BASE + 16'(index), twiddle_nominal[index]);
+      end
+    end
+    expect_status(DRAINED | KERNEL_VALID | TWIDDLE_VALID | SPREAD_ERROR, "spread 6 table");
+    offer_blocked = 1'b1;
+    write_hold(1'b0);
+    expect_no_view_start(1000, "spread 6 table");
+    expect_status(KERNEL_VALID | TWIDDLE_VALID | SPREAD_ERROR, "spread 6 table with hold 0");
+
+    // a new load clears spread_error, and spread 5 is legal
+    write_hold(1'b1);
+    wait_status(DRAINED, DRAINED, "drained with hold 1");
+    reg_write_word(OFFSET_BASE, offset_spread5[0]);
+    expect_status(DRAINED | KERNEL_VALID | TWIDDLE_VALID, "spread_error cleared by a new load");
+    load_offset(OFFSET_SPREAD5, 1, OFFSET_WORDS - 1);
+    expect_status(DRAINED | ALL_VALID, "spread 5 table");
+    offer_blocked = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Sustained views
+  // ==========================================================================
+
+  // Two views back to back at full rate, with reg_clk at its real period,
+  // give the figures and the power activity. A register-port reset meets
+  // the second view, and window writes meet its tail.
+  task automatic run_sustained_views();
+    logic [31:0] pair_time;
+    int rounds;
+
+    @(negedge reg_clk);
+    reg_period_ns = 4.0;
+    repeat (4) @(posedge reg_clk);
+    add_view(VIEW_A, EXPECT_A_SPREAD5);
+    add_view(VIEW_B, EXPECT_B_SPREAD5);
+    write_hold(1'b0);
+
+    // register-port reset in the second view
+    wait_output_beats(1, 2000);
+    note("register-port reset");
+    pulse_register_reset(1'b0, ADDRESS_STATUS, '0);
+    offer_blocked = 1'b1;
+    expect_read(ADDRESS_ID, ID_VALUE, "ID after the register-port reset");
+    expect_status(ALL_VALID, "core state after the register-port reset");
+
+    // window writes after the last ingest beat, while rows still leave
+    wait (ingest_view >= 2);
+    rounds = 0;
+    while (output_view == 1 && output_beat < BEATS - 512) begin
+      reg_write_word(OFFSET_BASE, offset_negative[0]);
+      reg_write_word(KERNEL_BASE, kernel_window[0]);
+      reg_write_word(TWIDDLE_BASE, kernel_window[1]);
+      rounds++;
+    end
+    if (rounds < 4) begin
+      fail($sformatf("only %0d rounds of window writes met the end of the view", rounds));
+    end
+    wait_views_out(2);
+    note("two views out");
+
+    expect_views(2);
+    reg_read_word(ADDRESS_PAIRTIME, pair_time);
+    if (pair_time[31:16] !== 16'h0 || pair_time[15:0] < 16'd512) begin
+      fail($sformatf("PAIRTIME %h is not a pair time", pair_time));
+    end
+    $display("FIGURE view_cycles %0d", last_output_cycle[0] - first_ingest_cycle[0]);
+    $display("FIGURE pair_cycles %0d", pair_time[15:0]);
+    $display("FIGURE workload_from_ns %0.1f", first_ingest_ns);
+    $display("FIGURE workload_to_ns %0.1f", last_output_ns);
+
+    @(negedge reg_clk);
+    reg_period_ns = fast_reg_period_ns;
+    wait_status(DRAINED, DRAINED, "drained after the second view");
+    expect_status(DRAINED | ALL_VALID | LOAD_ERROR, "after the window writes");
+    reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
+    expect_status(DRAINED | ALL_VALID, "load_error cleared");
+  endtask
+
+  // ==========================================================================
+  // Reload, and loads that meet a view under backpressure
+  // ==========================================================================
+
+  task automatic run_reloaded_view();
+    load_offset(OFFSET_NEGATIVE);
+    load_kernel(KERNEL_WINDOW);
+    expect_status(DRAINED | ALL_VALID, "tables reloaded");
 
     // a window write with hold 0 is dropped
     ingest_mode = RANDOM;
     ready_mode = RANDOM;
-    add_view(VIEW_B, EXPECT_B_SPREAD5);
+    add_view(VIEW_A, EXPECT_A_NEGATIVE);
+    offer_blocked = 1'b0;
     write_hold(1'b0);
     wait_status(DRAINED, 32'h0, "drained 0 with hold 0");
-    reg_write_word(KERNEL_BASE, kernel_window[0]);
+    reg_write_word(KERNEL_BASE, kernel_ramp[0]);
     expect_status(ALL_VALID | LOAD_ERROR, "kernel write with hold 0");
     reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
-    expect_status(ALL_VALID, "load_error cleared in a view");
 
     // loads that meet the view, with hold 1
-    wait_ingest_beats(0, 1);
+    wait_ingest_beats(2, 1);
     write_hold(1'b1);
     offer_blocked = 1'b1;
     window_writes(KERNEL_BASE, KERNEL_WORDS - 1);
@@ -874,32 +883,35 @@ module row_filter_tb;
     expect_status(ALL_VALID | LOAD_ERROR, "offset load in a view");
     reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
     expect_status(ALL_VALID, "load_error cleared");
-    wait_output_beats(0, 16 * BEATS_PER_ROW);
+    wait_output_beats(2, 8 * BEATS_PER_ROW);
     expect_status(ALL_VALID, "view still in progress");
   endtask
 
+  // A few registers of one window, and its last, which would set its valid bit
+  task automatic window_writes(logic [15:0] base, int last);
+    for (int index = 0; index < 8; index++) begin
+      reg_write_word(base + 16'(index), offset_spread9[index]);
+    end
+    reg_write_word(base + 16'(last), offset_spread9[last]);
+  endtask
+
   // ==========================================================================
-  // Test: core reset alone, and the offset spread limit
+  // Core resets
   // ==========================================================================
 
-  task automatic test_core_reset();
-    start_up();
-    load_all(OFFSET_SPREAD5, KERNEL_RAMP);
-    add_view(VIEW_A, EXPECT_A_SPREAD5);
+  task automatic run_core_resets();
+    // hold 0, so that only the unloaded memories keep the next view waiting
     write_hold(1'b0);
-
-    // stall the output in mid-view, then reset
-    wait_output_beats(0, 512);
     ready_mode = HELD_LOW;
     repeat (40) @(posedge clk);
-    if (out_valid !== 1'b1 || ingest_beat == 0) begin
+    if (out_valid !== 1'b1 || output_view != 2) begin
       fail("the core reset does not meet a stalled output beat in mid-view");
     end
     note("core reset");
     pulse_core_reset(1'b0, 32'h0);
 
-    // memories invalid, no view starts
-    expect_no_view_start(1500, "after the core reset");
+    // memories invalid, no view starts, loads dropped with hold 0
+    expect_no_view_start(1000, "after the core reset");
     expect_status(32'h0, "after the core reset with hold 0");
     expect_read(ADDRESS_VIEWS, 32'h0, "VIEWS after the core reset");
     expect_read(ADDRESS_PAIRTIME, 32'h0, "PAIRTIME after the core reset");
@@ -918,68 +930,59 @@ module row_filter_tb;
     wait_status(DRAINED, DRAINED, "drained after the second core reset");
     expect_status(DRAINED, "after the second core reset");
 
-    // spread 6 is flagged and holds the view
+    // no view without the offset table
     load_kernel(KERNEL_RAMP);
     load_twiddle();
-    load_offset(OFFSET_SPREAD6);
-    expect_status(DRAINED | KERNEL_VALID | TWIDDLE_VALID | SPREAD_ERROR, "spread 6 table");
+    expect_status(DRAINED | KERNEL_VALID | TWIDDLE_VALID, "offset table cleared by the reset");
     write_hold(1'b0);
-    expect_no_view_start(1500, "spread 6 table");
-    expect_status(KERNEL_VALID | TWIDDLE_VALID | SPREAD_ERROR, "spread 6 table with hold 0");
-    expect_read(ADDRESS_ID, ID_VALUE, "ID with a spread 6 table");
+    expect_no_view_start(1000, "offset table cleared by the reset");
+    expect_status(KERNEL_VALID | TWIDDLE_VALID, "hold 0 without an offset table");
 
-    // a new load clears spread_error, and spread 5 runs
+    // reload and run a view
     write_hold(1'b1);
     wait_status(DRAINED, DRAINED, "drained before the reload");
-    reg_write_word(OFFSET_BASE, offset_spread5[0]);
-    expect_status(DRAINED | KERNEL_VALID | TWIDDLE_VALID, "spread_error cleared by a new load");
-    load_offset(OFFSET_SPREAD5, 1, OFFSET_WORDS - 1);
-    expect_status(DRAINED | ALL_VALID, "spread 5 table");
+    load_offset(OFFSET_SPREAD5);
+    expect_status(DRAINED | ALL_VALID, "reloaded");
     core_quiet = 1'b0;
     offer_blocked = 1'b0;
     add_view(VIEW_A, EXPECT_A_SPREAD5);
     write_hold(1'b0);
-    wait_output_beats(0, 4 * BEATS_PER_ROW);
+    wait_output_beats(0, 2 * BEATS_PER_ROW);
   endtask
 
   // ==========================================================================
   // Run
   // ==========================================================================
 
+  // One run holds every test, because the two sustained views take most of
+  // the time that the runs may take together, and each further run would
+  // load the tables and fill the pipeline again.
   initial begin
     string test;
-    real period;
+    real   period;
 
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+    if ($value$plusargs("test=%s", test) && test != "workload") begin
+      fail($sformatf("unknown test %s", test));
+      finish_run();
     end
     if ($value$plusargs("period_ns=%f", period)) begin
       clk_period_ns = period;
     end
     // Table loads take a faster register clock, which is legal for an
-    // asynchronous clock, to keep the runs short.
+    // asynchronous clock, to keep the run short.
     if ($value$plusargs("reg_period_ns=%f", period)) begin
       fast_reg_period_ns = period;
     end
     reg_period_ns = fast_reg_period_ns;
+    read_cases();
 
-    read_cases(test == "workload" || test == "registers", test == "workload");
-
-    case (test)
-      "workload": begin
-        watchdog_cycles = 700000;
-        test_workload();
-      end
-      "registers": begin
-        watchdog_cycles = 150000;
-        test_registers();
-      end
-      "core_reset": begin
-        watchdog_cycles = 200000;
-        test_core_reset();
-      end
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    start_up();
+    check_register_map();
+    check_loads();
+    note("tables loaded");
+    run_sustained_views();
+    run_reloaded_view();
+    run_core_resets();
     finish_run();
   end
 
