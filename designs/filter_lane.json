@@ -42,7 +42,7 @@
       "tests/cases/tables",
       "tests/cases/filter_lane"
     ],
-    "seconds": 2,
+    "seconds": 1,
     "plusargs": [
       "+test=pairs"
     ]

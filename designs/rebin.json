@@ -43,7 +43,7 @@
       "tests/cases/view_b",
       "tests/cases/rebin"
     ],
-    "seconds": 5,
+    "seconds": 3,
     "plusargs": [
       "+test=views"
     ]

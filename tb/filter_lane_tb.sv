@@ -179,28 +179,35 @@ module filter_lane_tb;
   // Stimulus
   // ==========================================================================
 
+  // Called on a falling edge, and returns on one.
   task automatic send_entry(logic [1:0] target, int index, logic [15:0] data);
-    @(negedge clk);
+    int gap;
+
     cfg_valid  = 1'b1;
     cfg_target = target;
     cfg_index  = 11'(index);
     cfg_data   = data;
     @(negedge clk);
-    cfg_valid = 1'b0;
-    repeat ($urandom_range(2)) @(negedge clk);
+    gap = $urandom_range(2);
+    if (gap > 0) begin
+      cfg_valid = 1'b0;
+      repeat (gap) @(negedge clk);
+    end
   endtask
 
-  // Entries come back to back or with gaps of up to two cycles.
+  // Kernel and twiddle entries interleave, back to back or with gaps of up
+  // to two cycles.
   task automatic send_tables();
     logic [31:0] word;
     for (int index = 0; index < KERNEL_ENTRIES; index++) begin
       word = kernel_words[index / 2];
       send_entry(TARGET_KERNEL, index, index % 2 == 0 ? word[15:0] : word[31:16]);
+      if (index < TWIDDLE_ENTRIES) begin
+        word = twiddle_words[index / 2];
+        send_entry(TARGET_TWIDDLE, index, index % 2 == 0 ? word[15:0] : word[31:16]);
+      end
     end
-    for (int index = 0; index < TWIDDLE_ENTRIES; index++) begin
-      word = twiddle_words[index / 2];
-      send_entry(TARGET_TWIDDLE, index, index % 2 == 0 ? word[15:0] : word[31:16]);
-    end
+    cfg_valid = 1'b0;
   endtask
 
   task automatic send_pair(int pair);
