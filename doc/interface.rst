@@ -103,7 +103,7 @@ The register port uses a four-phase handshake in the ``reg_clk`` domain.
 4. The block lowers ``reg_ack``. The host may then start the next access.
 
 ``reg_ack`` is low while the register domain is in reset. ``reg_rdata`` is 0
-while ``reg_ack`` is low. An access to an address that the map does not list
+while ``reg_ack`` is low, and also for a write. An access to an address that the map does not list
 completes normally, a read returns 0 and a write has no effect.
 
 3. Registers
@@ -180,8 +180,10 @@ first. With ``n(c) = floor(o(c))``, the spread is
 A write to a window is dropped, and sets ``load_error``, when ``STATUS.drained``
 is 0 or when it is out of order. An out-of-order write also ends the load in
 progress, and the memory stays invalid until a new load from register 0 is
-complete. Other memories are not affected. The access itself completes
-normally in every case.
+complete. An out-of-order write while no load of that memory is in progress
+leaves a valid memory valid. A write dropped only because ``STATUS.drained`` is
+0 does not end a load in progress. Other memories are not affected. The
+access itself completes normally in every case.
 
 3.3 Run control
 ---------------
@@ -209,7 +211,8 @@ write ``CTRL.hold = 1``, wait for ``STATUS.drained``, load, and clear ``hold``.
 --------------
 
 ``rst_n`` is synchronized in the ``clk`` domain. The core domain is in reset
-while its synchronized reset is asserted. ``rst_n`` must stay low for at least
+while its synchronized reset is asserted, which begins at most three rising
+edges of ``clk`` after ``rst_n`` falls and ends at most three after it rises. ``rst_n`` must stay low for at least
 16 cycles of ``clk``, with ``clk`` running. A core reset alone has these
 effects.
 
@@ -222,10 +225,13 @@ effects.
   affected.
 - ``in_ready`` and ``out_valid`` are low while the core domain is in reset, so
   no beat is taken or offered by logic in reset.
-- A register access that needs the core domain (STATUS, VIEWS or a memory
-  window) and meets a core reset completes with read data 0. A write that
-  meets it is either performed or dropped. Either outcome is consistent,
-  because every memory must be loaded again after the reset.
+- A register access that needs the core domain (STATUS, VIEWS, PAIRTIME or a
+  memory window) and that the core domain served before its reset took
+  effect completes with its normal result. One that arrives while the core
+  domain is in reset, or before the core domain has seen ``reg_req`` low after
+  its reset, completes with read data 0, and a write is dropped. Because every
+  memory must be loaded again after a core reset, either outcome of a write
+  leaves the block consistent.
 
 If ``CTRL.hold`` is 0 when a core reset ends, no view can start and no load is
 taken. The host recovers as at power-up: write ``CTRL.hold = 1``, load all three
@@ -241,7 +247,10 @@ at least 4 cycles of ``reg_clk``. A register-port reset alone has these effects.
   starts until the host clears ``hold``.
 - ``reg_ack`` is low while the register domain is in reset. An access in
   progress is abandoned. A write that it carried has been performed at most
-  once, and whether it was performed is not defined.
+  once, and whether it was performed is not defined. The host lowers
+  ``reg_req`` and may start a new access in the first ``reg_clk`` cycle after
+  ``reg_rst_n`` rises. An access whose ``reg_req`` stays high through the
+  reset is not acknowledged until ``reg_req`` has been low.
 - The core domain is not affected. Memory contents and valid bits stay.
 
 5. Processing
