@@ -297,8 +297,7 @@ module row_filter_tb;
           default: send = 1'b0;
         endcase
       end
-      HELD_LOW: send = 1'b0;
-      default:  send = 1'b1;
+      default: send = 1'b1;
     endcase
     in_valid <= offering && send;
     if (ingest_view < ingest_plan.size()) begin
@@ -560,12 +559,6 @@ module row_filter_tb;
     end
   endtask
 
-  task automatic load_all(int offset_code, int kernel_code);
-    load_offset(offset_code);
-    load_kernel(kernel_code);
-    load_twiddle();
-  endtask
-
   // ==========================================================================
   // Resets and views
   // ==========================================================================
@@ -769,7 +762,7 @@ module row_filter_tb;
 
     // spread 6 loaded interleaved with the twiddles, flagged, holds the view
     for (int index = 0; index < OFFSET_WORDS; index++) begin
-      reg_write_word(OFFSET_BASE + 16'(index), offset_spread6[index]);
+      reg_write_word(OFFSET_BASE + 16'(index), offset_word(OFFSET_SPREAD6, index));
       if (index < TWIDDLE_WORDS) begin
         reg_write_word(TWIDDLE_BASE + 16'(index), twiddle_nominal[index]);
       end
