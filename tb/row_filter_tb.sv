@@ -57,9 +57,9 @@ module row_filter_tb;
   localparam int RANDOM    = 1;
   localparam int HELD_LOW  = 2;
 
-  // The synchronizer depth is not specified, so transfers are allowed on
-  // this many edges after a reset input falls.
-  localparam int CORE_RESET_GRACE     = 4;
+  // A domain's reset takes effect a few edges after its input falls: at
+  // most three for the core, and an assumed three for the register port.
+  localparam int CORE_RESET_GRACE     = 3;
   localparam int REGISTER_RESET_GRACE = 3;
 
   localparam real    DRIVE_SKEW_NS   = 0.02;
@@ -399,7 +399,7 @@ module row_filter_tb;
   always @(posedge reg_clk) begin
     if (register_quiet && reg_ack !== 1'b0 && register_faults < 10) begin
       register_faults++;
-      fail("reg_ack high while the register domain is in reset");
+      fail("reg_ack high in a register-port reset, or before reg_req has been low after it");
     end
     if (!register_reset) begin
       if (reg_ack === 1'b0 && reg_rdata !== 32'h0 && register_faults < 10) begin
@@ -452,6 +452,9 @@ module row_filter_tb;
       finish_run();
     end
     read_data = reg_rdata;
+    if (write && read_data !== 32'h0) begin
+      fail($sformatf("reg_rdata %h on a write to %h", read_data, address));
+    end
     #(DRIVE_SKEW_NS);
     reg_req = 1'b0;
     waited = 0;
@@ -622,14 +625,16 @@ module row_filter_tb;
   // Reset pulses
   // ==========================================================================
 
-  // rst_n low while traffic stops, with register reads that meet the reset,
-  // then released with an access in the first reg_clk cycle after it.
-  task automatic pulse_core_reset(bit hold, logic [31:0] status_after);
+  // rst_n low while traffic stops, with accesses that meet the reset, then
+  // released with an access in the first reg_clk cycle after it. The core
+  // domain has not seen reg_req low by then, so that access reads 0.
+  task automatic pulse_core_reset(bit hold);
     logic [31:0] data;
 
     @(negedge clk);
     rst_n = 1'b0;
     repeat (CORE_RESET_GRACE) @(posedge clk);
+    @(negedge clk);
     core_quiet = 1'b1;
     ready_mode = FULL_RATE;
     reset_streams();
@@ -638,6 +643,7 @@ module row_filter_tb;
 
     expect_read(ADDRESS_STATUS, 32'h0, "STATUS in a core reset");
     expect_read(ADDRESS_VIEWS, 32'h0, "VIEWS in a core reset");
+    expect_read(ADDRESS_PAIRTIME, 32'h0, "PAIRTIME in a core reset");
     reg_write_word(OFFSET_BASE, offset_spread5[0]);
     reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
     expect_hold(hold, "CTRL in a core reset");
@@ -647,15 +653,18 @@ module row_filter_tb;
     @(negedge reg_clk);
     rst_n = 1'b1;
     reg_access(1'b0, ADDRESS_STATUS, '0, data, 1'b1);
-    if (data !== 32'h0 && data !== status_after) begin
+    if (data !== 32'h0) begin
       fail($sformatf("STATUS read just after the core reset: %h", data));
     end
     expect_hold(hold, "CTRL after a core reset");
   endtask
 
-  // reg_rst_n low in the middle of an access, released with an access in
-  // the first reg_clk cycle after it.
-  task automatic pulse_register_reset(bit write, logic [15:0] address, logic [31:0] write_data);
+  // reg_rst_n low in the middle of an access. The host either lowers
+  // reg_req in the reset and starts an access in the first reg_clk cycle
+  // after it, or keeps reg_req high through it, which is then not
+  // acknowledged until reg_req has been low.
+  task automatic pulse_register_reset(bit write, logic [15:0] address, logic [31:0] write_data,
+                                      bit keep_request);
     logic [31:0] data;
 
     @(negedge reg_clk);
@@ -667,18 +676,28 @@ module row_filter_tb;
     register_reset = 1'b1;
     reg_rst_n = 1'b0;
     @(negedge reg_clk);
-    reg_req = 1'b0;
+    reg_req = keep_request;
     repeat (REGISTER_RESET_GRACE) @(posedge reg_clk);
     register_quiet = 1'b1;
     repeat (6) @(posedge reg_clk);
 
     @(negedge reg_clk);
-    register_quiet = 1'b0;
-    register_reset = 1'b0;
     reg_rst_n = 1'b1;
-    reg_access(1'b0, ADDRESS_CTRL, '0, data, 1'b1);
-    if (data[0] !== 1'b1) begin
-      fail($sformatf("CTRL.hold after the register-port reset: CTRL %h", data));
+    if (keep_request) begin
+      repeat (24) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      repeat (4) @(posedge reg_clk);
+      register_quiet = 1'b0;
+      register_reset = 1'b0;
+      expect_hold(1'b1, "CTRL.hold after the register-port reset");
+    end else begin
+      register_quiet = 1'b0;
+      register_reset = 1'b0;
+      reg_access(1'b0, ADDRESS_CTRL, '0, data, 1'b1);
+      if (data[0] !== 1'b1) begin
+        fail($sformatf("CTRL.hold after the register-port reset: CTRL %h", data));
+      end
     end
   endtask
 
@@ -738,6 +757,11 @@ module row_filter_tb;
     load_kernel(KERNEL_RAMP);
     expect_status(DRAINED | KERNEL_VALID, "kernel loaded");
 
+    // an out-of-order write with no load in progress leaves the kernel valid
+    reg_write_word(KERNEL_BASE + 16'd5, kernel_window[5]);
+    expect_status(DRAINED | KERNEL_VALID | LOAD_ERROR, "stray kernel write");
+    reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
+
     // an out-of-order write ends the load
     for (int index = 0; index < 19; index++) begin
       reg_write_word(TWIDDLE_BASE + 16'(index), twiddle_nominal[index]);
@@ -756,7 +780,7 @@ module row_filter_tb;
     for (int index = 0; index < 10; index++) begin
       reg_write_word(TWIDDLE_BASE + 16'(index), twiddle_nominal[index]);
     end
-    pulse_register_reset(1'b1, TWIDDLE_BASE + 16'd10, twiddle_nominal[10]);
+    pulse_register_reset(1'b1, TWIDDLE_BASE + 16'd10, twiddle_nominal[10], 1'b1);
     wait_status(DRAINED, DRAINED, "drained after the register-port reset");
     expect_status(DRAINED | KERNEL_VALID, "twiddle load cut by the register-port reset");
 
@@ -804,7 +828,7 @@ module row_filter_tb;
     // register-port reset in the second view
     wait_output_beats(1, 2000);
     note("register-port reset");
-    pulse_register_reset(1'b0, ADDRESS_STATUS, '0);
+    pulse_register_reset(1'b0, ADDRESS_STATUS, '0, 1'b0);
     offer_blocked = 1'b1;
     expect_read(ADDRESS_ID, ID_VALUE, "ID after the register-port reset");
     expect_status(ALL_VALID, "core state after the register-port reset");
@@ -901,7 +925,7 @@ module row_filter_tb;
       fail("the core reset does not meet a stalled output beat in mid-view");
     end
     note("core reset");
-    pulse_core_reset(1'b0, 32'h0);
+    pulse_core_reset(1'b0);
 
     // memories invalid, no view starts, loads dropped with hold 0
     expect_no_view_start(1000, "after the core reset");
@@ -919,12 +943,22 @@ module row_filter_tb;
     load_offset(OFFSET_SPREAD9);
     expect_status(DRAINED | SPREAD_ERROR, "spread 9 table");
     note("second core reset");
-    pulse_core_reset(1'b1, DRAINED);
+    pulse_core_reset(1'b1);
     wait_status(DRAINED, DRAINED, "drained after the second core reset");
     expect_status(DRAINED, "after the second core reset");
 
+    // a write dropped with hold 0 leaves the kernel load going
+    load_kernel(KERNEL_RAMP, 0, 99);
+    write_hold(1'b0);
+    wait_status(DRAINED, 32'h0, "drained 0 in a kernel load");
+    reg_write_word(KERNEL_BASE + 16'd100, kernel_ramp[100]);
+    expect_status(LOAD_ERROR, "kernel write with hold 0");
+    write_hold(1'b1);
+    wait_status(DRAINED, DRAINED, "drained in a kernel load");
+    reg_write_word(ADDRESS_STATUS, LOAD_ERROR);
+    load_kernel(KERNEL_RAMP, 100, KERNEL_WORDS - 1);
+
     // no view without the offset table
-    load_kernel(KERNEL_RAMP);
     load_twiddle();
     expect_status(DRAINED | KERNEL_VALID | TWIDDLE_VALID, "offset table cleared by the reset");
     write_hold(1'b0);
