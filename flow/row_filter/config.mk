@@ -41,10 +41,15 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
 export FLOORPLAN_PLAN = $(BUILD_DIR)/plan/plan.tcl
 -include $(BUILD_DIR)/plan/plan.mk
 
-# The output register, its clock gates, the out_ready fan-out and the FIFO's
-# read side at the north-east corner, and the FIFO entries under them
-export OUTPUT_REGISTER_CELLS = u_output.* u_output_fifo.u_read_gate.* u_output_fifo.read_pointer*
+# The output register, its clock gates, the out_ready fan-out, the FIFO's
+# read side and the out_valid reset copy at the north-east corner, and the
+# FIFO entries under them
+export OUTPUT_REGISTER_CELLS = u_output.* u_output_fifo.u_read_gate.* u_output_fifo.read_pointer* \
+                               u_core_reset.reset_n[11]*
 export OUTPUT_FIFO_CELLS     = u_output_fifo.*
+
+# The in_ready reset copy beside the in_ready pin
+export INGEST_GATE_CELLS     = u_core_reset.reset_n[10]*
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

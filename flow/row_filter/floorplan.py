@@ -38,6 +38,7 @@ M7_PITCH = 8.64              # each net
 M7_SPLIT = 67                # tracks from a VSS strap to the next VDD strap
 PARTITION_M6 = (0.288, 10.8) # width and pitch of a partition's M6 supply pins, unless its LEF has them
 FEED_STEP = 2.0              # the feed pitch is a multiple of this
+FEEDS_FILE = "row_filter_feeds.toml"
 
 PARTITIONS = {"u_lane0": "filter_lane", "u_lane1": "filter_lane", "u_lane2": "filter_lane",
               "u_lane3": "filter_lane", "u_rebin": "rebin"}
@@ -290,9 +291,13 @@ def main():
 
     if args.feeds:
         points = feed_points(args.feeds, args.lef, power["feed_pitch"])
-        text = ["[power]"] + [f"sources.{net} = [{', '.join(f'[{l!r}, {x}, {y}]' for l, x, y in pts)}]"
-                              for net, pts in points.items()]
-        (args.out / "feed_points.toml").write_text("\n".join(text).replace("'", '"') + "\n")
+        rule = "# " + "=" * 76
+        text = [rule, f"# {FEEDS_FILE} : top grid feed points at the chip's M8 straps", rule, "",
+                f"# {power['feed_pitch']:.0f} um apart along every M7 strap, VDD and VSS a half pitch apart",
+                "[power]"]
+        for net, pts in points.items():
+            text.append(f"sources.{net} = [" + ", ".join(f'["{l}", {x}, {y}]' for l, x, y in pts) + "]")
+        (args.out / FEEDS_FILE).write_text("\n".join(text) + "\n")
         print(f"feed points: {', '.join(f'{net} {len(pts)}' for net, pts in points.items())}")
         return
 

@@ -6,4 +6,4 @@ source [file dirname [info script]]/pins.tcl
 
 # Flops are made again as scan flops, so the region takes them after that.
 source $::env(PROJECT_DIR)/flow/common/scan_swap.tcl
-source [file dirname [info script]]/output_region.tcl
+source [file dirname [info script]]/regions.tcl

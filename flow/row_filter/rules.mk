@@ -36,7 +36,7 @@ row_filter:           row_filter-place row_filter-reports
 row_filter-synth:     $(TOP_DIR)/1_synth.v
 row_filter-floorplan: $(TOP_DIR)/2_floorplan.def
 row_filter-place:     $(TOP_DIR)/3_place.def
-row_filter-reports:   $(TOP_DIR)/output_budget.txt $(TOP_DIR)/feed_points.toml
+row_filter-reports:   $(TOP_DIR)/output_budget.txt $(TOP_DIR)/row_filter_feeds.toml
 row_filter-check:     $(TOP_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
 row_filter-picture:   doc/images/row_filter_placed.png
@@ -76,7 +76,7 @@ $(TOP_DIR)/plan/plan.tcl: $(TOP_DIR)/plan.sum
 
 $(eval $(call stamp,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/1_synth.v $(TOP_DIR)/plan/plan.tcl \
 	$(TOP_FLOW)/config.mk $(TOP_FLOW)/post_floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/partitions.tcl \
-	$(TOP_FLOW)/output_region.tcl $(TOP_FLOW)/pdn.tcl flow/common/scan_swap.tcl $(TOP_FAST_LIBS) \
+	$(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pdn.tcl flow/common/scan_swap.tcl $(TOP_FAST_LIBS) \
 	tools/tools.mk,$(OUTPUT_PINS_EDGE) $(FLOW_DONT_USE)))
 
 # A DEF of each step: outline and pins, partitions, grid
@@ -91,7 +91,7 @@ $(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/floorplan.sum
 	done
 	cp $(TOP_DIR)/2_4_floorplan_pdn.def $@
 
-$(TOP_DIR)/feed_points.toml: $(TOP_DIR)/2_floorplan.def $(TOP_FLOW)/floorplan.py
+$(TOP_DIR)/row_filter_feeds.toml: $(TOP_DIR)/2_floorplan.def $(TOP_FLOW)/floorplan.py
 	$(TOP_ODB_PY) $(TOP_FLOW)/floorplan.py --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 		$(addprefix --lef ,$(TOP_CELL_LEFS) $(TOP_LEFS)) --out $(TOP_DIR) --feeds $< > $(TOP_DIR)/feed_points.log 2>&1 || { cat $(TOP_DIR)/feed_points.log; exit 1; }
 

@@ -82,6 +82,90 @@ proc scan_order {flops start} {
     return $order
 }
 
+proc scan_distance {points a b} {
+    lassign [lindex $points $a] ax ay
+    lassign [lindex $points $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# A nearest neighbour order leaves a few flops for last and reaches them by
+# links across the die, which timing repair buffered badly. Every link longer
+# than limit is taken out again where moving one flop elsewhere (or-opt) or
+# reversing a stretch of the chain (2-opt) shortens the chain. The ports at
+# both ends stay in place.
+proc scan_untangle {order start end limit} {
+    set nodes  [concat [list {}] $order [list {}]]
+    set points [concat [list $start] [lmap flop $order {scan_center $flop}] [list $end]]
+    set last   [expr {[llength $nodes] - 1}]
+    for {set pass 0} {$pass < 200} {incr pass} {
+        set changed 0
+        for {set i 0} {$i < $last && !$changed} {incr i} {
+            if {[scan_distance $points $i [expr {$i + 1}]] <= $limit} {
+                continue
+            }
+
+            # Or-opt: move the flop at either end of the link
+            foreach k [list $i [expr {$i + 1}]] {
+                if {$k == 0 || $k == $last} {
+                    continue
+                }
+                set saved [expr {[scan_distance $points [expr {$k - 1}] $k] \
+                    + [scan_distance $points $k [expr {$k + 1}]] \
+                    - [scan_distance $points [expr {$k - 1}] [expr {$k + 1}]]}]
+                set best_cost $saved
+                set best_m -1
+                for {set m 0} {$m < $last} {incr m} {
+                    if {$m == $k - 1 || $m == $k} {
+                        continue
+                    }
+                    set cost [expr {[scan_distance $points $m $k] + [scan_distance $points $k [expr {$m + 1}]] \
+                        - [scan_distance $points $m [expr {$m + 1}]]}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best_m $m
+                    }
+                }
+                if {$best_m >= 0} {
+                    set node  [lindex $nodes $k]
+                    set point [lindex $points $k]
+                    set nodes  [lreplace $nodes $k $k]
+                    set points [lreplace $points $k $k]
+                    set at [expr {$best_m < $k ? $best_m + 1 : $best_m}]
+                    set nodes  [linsert $nodes $at $node]
+                    set points [linsert $points $at $point]
+                    set changed 1
+                    break
+                }
+            }
+            if {$changed} {
+                break
+            }
+
+            # 2-opt: reverse the stretch between this link and another
+            for {set j 0} {$j < $last} {incr j} {
+                if {abs($j - $i) < 2} {
+                    continue
+                }
+                set a [expr {min($i, $j)}]
+                set b [expr {max($i, $j)}]
+                set gain [expr {[scan_distance $points $a [expr {$a + 1}]] \
+                    + [scan_distance $points $b [expr {$b + 1}]] \
+                    - [scan_distance $points $a $b] - [scan_distance $points [expr {$a + 1}] [expr {$b + 1}]]}]
+                if {$gain > 0} {
+                    set nodes  [lreplace $nodes [expr {$a + 1}] $b {*}[lreverse [lrange $nodes [expr {$a + 1}] $b]]]
+                    set points [lreplace $points [expr {$a + 1}] $b {*}[lreverse [lrange $points [expr {$a + 1}] $b]]]
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    return [lrange $nodes 1 end-1]
+}
+
 proc scan_stitch_chains {} {
     set block [ord::get_db_block]
 
@@ -113,8 +197,11 @@ proc scan_stitch_chains {} {
         set in_net [scan_net_of_port $block "scan_in\[$number\]"]
         set out_term [$block findBTerm "scan_out\[$number\]"]
         set start [[lindex [$in_net getBTerms] 0] getBBox]
-        set order [scan_order [dict get $chains $number] \
-            [list [expr {([$start xMin] + [$start xMax]) / 2}] [$start yMin]]]
+        set start [list [expr {([$start xMin] + [$start xMax]) / 2}] [$start yMin]]
+        set end [$out_term getBBox]
+        set end [list [expr {([$end xMin] + [$end xMax]) / 2}] [$end yMin]]
+        set order [scan_order [dict get $chains $number] $start]
+        set order [scan_untangle $order $start $end [expr {40 * [$block getDbUnitsPerMicron]}]]
 
         # A chain must not end on a synchronizer's first stage.
         if {[string match "*stage1*" [[lindex $order end] getName]] && [llength $order] > 1} {

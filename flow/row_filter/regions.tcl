@@ -1,16 +1,22 @@
 # ============================================================================
-# output_region.tcl : output stage against the north-east corner
+# regions.tcl : output stage and port reset gates by region
 # ============================================================================
 
 source $::env(FLOORPLAN_PLAN)
 
-# The output register, its clock gates, the out_ready fan-out and the FIFO's
-# read side stand in a square at the north-east corner, so that out_ready
-# stays short in both pin plans and the ECO revision's 65% budget can be met.
-# The FIFO entries stand in a band under it along the east edge, which keeps
-# the read multiplexer short. The write side is a plain register transfer.
-set density    0.45
-set fifo_width 30.0
+# The output register, its clock gates, the out_ready fan-out, the FIFO's
+# read side and the out_valid reset copy stand in a square at the north-east
+# corner, so that out_ready stays short in both pin plans and the ECO
+# revision's 65% budget can be met. The FIFO entries stand in a band under it
+# along the east edge, which keeps the read multiplexer short. The write side
+# is a plain register transfer.
+set corner_density 0.40
+set fifo_density   0.45
+set fifo_width     30.0
+
+# The in_ready reset copy stands in a square against the west edge, centred
+# on the in_ready pin.
+set gate_side 5.4
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -33,7 +39,7 @@ proc region_members {block patterns taken} {
         }
     }
     if {![llength $members]} {
-        error "output_region: no cell matches $patterns"
+        error "regions: no cell matches $patterns"
     }
     list $members $area
 }
@@ -49,19 +55,37 @@ proc make_region {block name members x0 y0 x1 y1} {
     foreach inst $members {
         $region addInst $inst
     }
-    puts [format "output_region: %s holds %d cells in %.2f x %.2f um" $name [llength $members] \
+    puts [format "regions: %s holds %d cells in %.2f x %.2f um at (%.2f, %.2f)" $name [llength $members] \
         [expr {([lindex $box 2] - [lindex $box 0]) / double($micron)}] \
-        [expr {([lindex $box 3] - [lindex $box 1]) / double($micron)}]]
+        [expr {([lindex $box 3] - [lindex $box 1]) / double($micron)}] \
+        [expr {[lindex $box 0] / double($micron)}] [expr {[lindex $box 1] / double($micron)}]]
 }
+
+# ----------------------------------------------------------------------------
+# Output stage
+# ----------------------------------------------------------------------------
 
 # Corner square
 lassign [region_members $block $::env(OUTPUT_REGISTER_CELLS) {}] corner corner_area
-set side [expr {sqrt($corner_area / $density)}]
+set side [expr {sqrt($corner_area / $corner_density)}]
 set corner_y0 [expr {$core_y1 - $side}]
 make_region $block output_corner $corner [expr {$core_x1 - $side}] $corner_y0 $core_x1 $core_y1
 
 # FIFO band under it
 lassign [region_members $block $::env(OUTPUT_FIFO_CELLS) $corner] fifo fifo_area
-set height [expr {$fifo_area / $density / $fifo_width}]
+set height [expr {$fifo_area / $fifo_density / $fifo_width}]
 make_region $block output_fifo $fifo [expr {$core_x1 - $fifo_width}] [expr {$corner_y0 - $height}] \
     $core_x1 $corner_y0
+
+# ----------------------------------------------------------------------------
+# in_ready reset gate
+# ----------------------------------------------------------------------------
+
+set pin [$block findBTerm in_ready]
+if {$pin eq "NULL" || ![llength [$pin getBPins]]} {
+    error "regions: in_ready has no placed pin"
+}
+set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2.0 / $micron}]
+lassign [region_members $block $::env(INGEST_GATE_CELLS) [concat $corner $fifo]] gate
+make_region $block ingest_gate $gate $core_x0 [expr {$pin_y - $gate_side / 2}] \
+    [expr {$core_x0 + $gate_side}] [expr {$pin_y + $gate_side / 2}]
