@@ -89,7 +89,9 @@
   "model": "model/rowfilter.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "filter_lane",
+    "rebin"
   ],
   "platform": "asap7",
   "flow": null,

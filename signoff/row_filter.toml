@@ -2,8 +2,28 @@
 # row_filter.toml : sign-off configuration of the row filter top level
 # ============================================================================
 
-include = "signoff/row_filter.limits.toml"
+include = ["signoff/row_filter.limits.toml", "signoff/row_filter_feeds.toml"]
 design  = "design.json"
+
+# Folder of the partitions' views; a snapshot can stand in for it
+[vars]
+views = "build"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/row_filter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/row_filter_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and hardened partitions
+# ----------------------------------------------------------------------------
 
 [[macro]]
 name = "fakeram_256x64"
@@ -11,7 +31,47 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
-# Power from the two back-to-back views of the workload run
+[[macro]]
+name = "filter_lane"
+lef  = "$views/filter_lane/filter_lane.lef"
+lib  = { slow = "$views/filter_lane/filter_lane_slow.lib", typical = "$views/filter_lane/filter_lane_typical.lib", fast = "$views/filter_lane/filter_lane_fast.lib" }
+
+[[macro]]
+name = "rebin"
+lef  = "$views/rebin/rebin.lef"
+lib  = { slow = "$views/rebin/rebin_slow.lib", typical = "$views/rebin/rebin_typical.lib", fast = "$views/rebin/rebin_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The flops become scan flops after the floorplan and the chains are
+# stitched by location after global placement, at every level.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power from the two back-to-back views of the workload run. The feed points
+# come from the floorplan and are checked against it below.
 [power]
 from_ns = "workload_from_ns"
 to_ns   = "workload_to_ns"
+
+[[rebuilt]]
+committed = "signoff/row_filter_feeds.toml"
+built     = "build/row_filter/row_filter_feeds.toml"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/row_filter/1_synth.v"
+def   = "build/row_filter/6_final.def"
+gds   = "build/row_filter/6_final.gds"
