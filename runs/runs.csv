@@ -11,3 +11,9 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 09,row_filter,placement,-374.0,-513.9,0.4,,,1648.6,0.68,uncommitted
 10,row_filter,placement,-124.1,-209.0,1.3,7,,1652.9,0.68,cf14b54
 11,row_filter,floorplan check,,,,,,,,dc30c5a
+12,row_filter,placement,40.5,0.0,1.1,3,,1676.5,0.68,52eb936
+13,row_filter,placement,-4.2,-4.2,0.9,8,,1720.7,0.68,uncommitted
+14,row_filter,placement,45.0,0.0,0.6,3,,1732.8,0.68,uncommitted
+15,row_filter,placement,44.4,0.0,0.1,10,,1665.0,0.68,uncommitted
+16,row_filter,placement,45.0,0.0,0.6,3,,1732.8,0.68,87a57f3
+17,row_filter,early sign-off,,,,,,,,97151d1
