@@ -63,7 +63,8 @@ never holds registers of both clocks. In functional simulation ``scan_en`` and
 A beat is transferred on a rising edge of ``clk`` where ``in_valid`` and
 ``in_ready`` are both high. ``in_valid`` must not depend on ``in_ready``. A view
 is 32,768 beats, sent row by row from row 0 to row 255 and, within a row, in
-channel order. Beat ``q`` of a row carries channels ``8q`` to ``8q+7``, with
+channel order. ``in_valid`` may fall without a transfer. Beat ``q`` of a row
+carries channels ``8q`` to ``8q+7``, with
 channel ``8q+j`` in ``in_data[16j+15:16j]``. The block counts beats, so the
 first beat after a core reset is row 0, channels 0 to 7, of a new view, and
 views follow each other without gaps in the count.
@@ -147,8 +148,8 @@ pair. It saturates at 65,535 and is 0 until a pair has finished. It includes
 the boundary registers on both sides of the lane, so it bounds the lane's own
 pair time from above.
 
-The bits of STATUS that are not listed, and bits 31:16 of VIEWS and PAIRTIME,
-read 0. Reads
+The bits of STATUS and CTRL that are not listed, and bits 31:16 of VIEWS and
+PAIRTIME, read 0. Reads
 of the three memory windows return 0.
 
 3.2 Memory windows
@@ -200,7 +201,8 @@ view unused by any row. The view's output can then end while the pairs that
 make those lines are still being filtered. Their results are discarded, and a
 load taken at that time affects no output.
 
-The normal start is: load OFFSET, KERNEL and TWIDDLE, check that STATUS bits 1
+The normal start is: wait until a read of STATUS shows ``drained``, which shows
+that the core domain is out of reset, load OFFSET, KERNEL and TWIDDLE, check that STATUS bits 1
 to 3 are set, then write ``CTRL.hold = 0``. To reload a table between views,
 write ``CTRL.hold = 1``, wait for ``STATUS.drained``, load, and clear ``hold``.
 
@@ -240,8 +242,9 @@ memories, and clear ``hold``.
 4.2 Register-port reset
 -----------------------
 
-``reg_rst_n`` is synchronized in the ``reg_clk`` domain and must stay low for
-at least 4 cycles of ``reg_clk``. A register-port reset alone has these effects.
+``reg_rst_n`` is synchronized in the ``reg_clk`` domain by two stages and must
+stay low for at least 4 cycles of ``reg_clk``. The register port works at any
+ratio of the two clocks; its timing is closed for ``reg_clk`` up to 250 MHz. A register-port reset alone has these effects.
 
 - ``CTRL.hold`` returns to 1. The view in progress finishes and no new view
   starts until the host clears ``hold``.
@@ -392,7 +395,8 @@ cfg_data[15:0]        in     entry value
 
 The top sends configuration entries one at a time, in order from entry 0 and
 only while the block is drained, so a partition writes an SRAM word when the
-last entry of that word arrives and needs no checks of its own. Loads of
+last entry of that word arrives and needs no checks of its own. Entries may
+come in consecutive cycles. Loads of
 different memories may interleave, so each memory has its own staging
 register.
 
