@@ -1,15 +1,17 @@
 # ============================================================================
-# abstract.tcl : placed partition abstract for one corner
+# abstract.tcl : routed partition abstract for one corner
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# The port delays count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
 read_db $::env(ODB_FILE)
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # The model must not count a source latency of its own.
 set_clock_latency -source 0 [all_clocks]

@@ -23,6 +23,9 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(MACRO_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Read only by the reports of clock slew and the typical timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ----------------------------------------------------------------------------
 # Synthesis: the netlist comes from the project's own synthesis step
 # ----------------------------------------------------------------------------
@@ -64,12 +67,14 @@ export SCAN_CHAINS         = 4
 export PLACE_DENSITY_LB_ADDON ?= 0.20
 export TNS_END_PERCENT     = 100
 
+# The lane's crossbars draw wires from both bank rows through the middle of
+# the band. At the default aim of the router-driven placement (demand equal
+# to capacity) the global route after the tree overflowed there by up to
+# 33 tracks; aiming at 75% spreads the cells under those wires.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
+
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock tree, routing and final stages
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the tree, so the constraints are read again once it
-# is built, before timing repair.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL        = $(COMMON_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN   = 15
+include $(COMMON_DIR)/back_end.mk

@@ -1,6 +1,83 @@
 # ============================================================================
-# post_cts.tcl : constraints again once the clock tree is built
+# post_cts.tcl : memory clocks, constraints again and repair after the tree
 # ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Memory clock pins onto the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf buffers of the tree that the clock port reaches through buffers
+# alone, not through a clock gate or an odd number of inverters
+proc clock_leaf_buffers {block} {
+    set leaves {}
+    set queue [list [list [$block findNet clk] "" 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net driver inverted
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKINV|INV)} $name]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue [list $next $inst [expr {$inverted ^ [string match *INV* $name]}]]
+                }
+            } elseif {[string match SDF* $name]} {
+                incr registers
+            }
+        }
+        if {$registers && !$inverted && $driver ne ""} {
+            lappend leaves $driver
+        }
+    }
+    return $leaves
+}
+
+# Each memory gets a buffer of its own beside its clock pin, fed by the
+# input net of the nearest leaf buffer, so that it is clocked about as the
+# registers of that leaf are. The clock pin takes 25 fF, so the buffer is
+# one size above the usual leaf.
+set units  [$block getDbUnitsPerMicron]
+set leaves [clock_leaf_buffers $block]
+set buffer BUFx12f_ASAP7_75t_L
+set count  0
+foreach iterm $::memory_clock_pins {
+    set macro [$iterm getInst]
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set box [$macro getBBox]
+    set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+    $iterm connect $parent
+
+    set x [expr {($pin_x + $outward * 2.5 * $units) / double($units)}]
+    set y [expr {$pin_y / double($units)}]
+    set pin [get_pins [$macro getName]/clk]
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location [list $x $y] \
+        -buffer_name memory_clock_$count -net_name memory_clock_$count
+    puts [format "Memory clock: %s from %s" [$macro getName] [$parent getName]]
+    incr count
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints again, timing repair
+# ----------------------------------------------------------------------------
 
 # The port budgets count from the mean clock arrival at the registers,
 # which is known only now, so the constraints are read again before timing
