@@ -100,9 +100,12 @@ set_output_delay {*}$outside -min 0 $outputs
 # Exceptions
 # ----------------------------------------------------------------------------
 
-# scan_en switches only between shift and capture, at the 100 MHz shift
-# rate, and stays still in functional operation. It is left free here so
-# that the clock gates' test inputs and the scan inputs stay timed, and its
-# paths get two core-clock cycles for setup. Hold stays on the launch edge.
+# scan_en switches only between shift and capture, while the clock runs at
+# the 100 MHz shift rate, and stays still in functional operation. It is
+# left free here so that the clock gates' test inputs and the scan inputs
+# stay timed, and its paths get two core-clock cycles for setup. One cycle
+# can't be met by any buffer tree, since the clock gates sit halfway up the
+# clock tree and their test input needs 70 ps of setup.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
+# Hold stays on the launch edge.
 set_multicycle_path -hold  1 -from [get_ports scan_en]
