@@ -105,34 +105,25 @@ module rebin (
     end
   end
 
-  // Result data registers load only while their lane may unload
+  // Result data registers load only while their lane may unload. Like every
+  // port register they run on the plain clock with a hold enable, so that
+  // they sit at the mean clock arrival and never race a gated clock.
   logic [3:0][191:0] result_data_in;
   logic [3:0][191:0] result_data_q;
   logic [3:0]        result_expect;
 
   assign result_data_in = {result_data3, result_data2, result_data1, result_data0};
 
-  for (genvar i = 0; i < 4; i++) begin : g_result
-    logic         result_clk;
-    logic [191:0] result_held;
-
-    clock_gate u_gate (
-      .clk          (clk),
-      .enable       (result_expect[i]),
-      .reset_active (!reset_n),
-      .scan_en      (scan_en),
-      .gated_clk    (result_clk)
-    );
-
-    always_ff @(posedge result_clk) begin
-      if (!reset_n) begin
-        result_held <= '0;
-      end else begin
-        result_held <= result_data_in[i];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_data_q <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (result_expect[i]) begin
+          result_data_q[i] <= result_data_in[i];
+        end
       end
     end
-
-    assign result_data_q[i] = result_held;
   end
 
   // ==========================================================================
@@ -286,35 +277,18 @@ module rebin (
   logic [3:0]        pair_valid_q;
   logic [3:0][127:0] pair_data_q;
 
-  for (genvar i = 0; i < 4; i++) begin : g_pair
-    logic         pair_clk;
-    logic [127:0] pair_held;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        pair_valid_q[i] <= 1'b0;
-      end else begin
-        pair_valid_q[i] <= beat_valid && beat_lane == i;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pair_valid_q <= '0;
+      pair_data_q  <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        pair_valid_q[i] <= beat_valid && beat_lane == 2'(i);
+        if (beat_valid && beat_lane == 2'(i)) begin
+          pair_data_q[i] <= beat_data;
+        end
       end
     end
-
-    clock_gate u_gate (
-      .clk          (clk),
-      .enable       (beat_valid && beat_lane == i),
-      .reset_active (!reset_n),
-      .scan_en      (scan_en),
-      .gated_clk    (pair_clk)
-    );
-
-    always_ff @(posedge pair_clk) begin
-      if (!reset_n) begin
-        pair_held <= '0;
-      end else begin
-        pair_held <= beat_data;
-      end
-    end
-
-    assign pair_data_q[i] = pair_held;
   end
 
   rebin_pair_timer u_pair_timer (

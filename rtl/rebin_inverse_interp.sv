@@ -205,7 +205,6 @@ module rebin_inverse_interp (
 
   logic [95:0] first_half;
   logic        first_clk;
-  logic        output_clk;
 
   clock_gate u_first_gate (
     .clk          (clk),
@@ -223,27 +222,16 @@ module rebin_inverse_interp (
     end
   end
 
-  clock_gate u_output_gate (
-    .clk          (clk),
-    .enable       (stage_valid[8] && stage_half[8]),
-    .reset_active (!rst_n),
-    .scan_en      (scan_en),
-    .gated_clk    (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (!rst_n) begin
-      output_data <= '0;
-    end else begin
-      output_data <= {sample, first_half};
-    end
-  end
-
+  // The output port registers take the plain clock with a hold enable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
+      output_data  <= '0;
     end else begin
       output_valid <= stage_valid[8] && stage_half[8];
+      if (stage_valid[8] && stage_half[8]) begin
+        output_data <= {sample, first_half};
+      end
     end
   end
 

@@ -156,9 +156,13 @@ module rebin_row_writer (
     assign relative = 2'(m / 4) - merge_quarter;
     assign sample   = relative[0] ? head_data[16 * (4 + m % 4) +: 16] : head_data[16 * (m % 4) +: 16];
 
+    // Each lane of the word is chosen by its own compare. A part-select
+    // written at a variable offset is netlisted as a select with a negative
+    // base, which Verilator reads as zero.
     always_comb begin
-      merge_data[m] = capture[m];
-      merge_data[m][16 * stage_tag[3].lane +: 16] = sample;
+      for (int k = 0; k < 4; k++) begin
+        merge_data[m][16 * k +: 16] = (stage_tag[3].lane == 2'(k)) ? sample : capture[m][16 * k +: 16];
+      end
     end
   end
 
