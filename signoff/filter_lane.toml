@@ -2,11 +2,66 @@
 # filter_lane.toml : sign-off configuration of the filter lane partition
 # ============================================================================
 
-include = "signoff/filter_lane.limits.toml"
+include = ["signoff/filter_lane.limits.toml", "signoff/filter_lane_feeds.toml"]
 design  = "designs/filter_lane.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/filter_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/filter_lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port is registered on both sides of the boundary, and each side
+# keeps at most 40% of the period, so 60% counts outside.
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
 
 [[macro]]
 name = "fakeram_256x64"
 
-[[macro]]
-name = "fakeram_256x128"
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The feed points are where the top's M7 straps cross the lane's M6 straps,
+# taken from the top's floorplan and checked against it below.
+[[rebuilt]]
+committed = "signoff/filter_lane_feeds.toml"
+built     = "build/filter_lane/filter_lane_feeds.toml"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/filter_lane/1_synth.v"
+def   = "build/filter_lane/6_final.def"
+gds   = "build/filter_lane/6_final.gds"
