@@ -16,8 +16,19 @@ if {[env_var_equals CLOCK_TREE_BUILT 1]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC_FILE)
+if {[env_var_equals CLOCK_TREE_BUILT 1]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(STAGE_PARASITICS)]} {
+    set parasitics $::env(STAGE_PARASITICS)
+}
+switch $parasitics {
+    placement      { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extracted      { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+}
 
 set report [open $::env(REPORT_FILE) a]
 foreach {side option ports} {

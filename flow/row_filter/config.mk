@@ -33,6 +33,13 @@ export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
 
+# Read only by the clock slew report at the typical corner
+PARTITION_TYPICAL_LIBS   = $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)/$(p)_typical.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIBS)
+
+# The partitions' layouts, merged into the top's GDS
+export ADDITIONAL_GDS  = $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)/6_final.gds)
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -71,8 +78,24 @@ export TNS_END_PERCENT       = 100
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
+# The partitions' views give the insertion delay of their own trees, which
+# the tree builder balances against the top's registers, so the top tree
+# reaches the partition clock pins that much earlier. LVT clock cells, as in
+# the partitions, and the top's own skew held to a quarter of the flat limit.
+CLOCK_CELLS   = BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -buf_list {$(CLOCK_CELLS:%=%_ASAP7_75t_L)} -root_buf BUFx24_ASAP7_75t_L -max_skew 30
+
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree is built, and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Repair on the global routes of failing paths alone, with the constraints
+# read again, as in the partitions
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/post_grt.tcl

@@ -31,11 +31,16 @@ $(TOP_DIR)/%: export OUTPUT_SHARE = 0.65
 TOP_LAYOUT_VARIABLES = PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) OUTPUT_PINS_EDGE=$(OUTPUT_PINS_EDGE)
 
 .PHONY: row_filter row_filter-synth row_filter-floorplan row_filter-place row_filter-reports \
-	row_filter-check row_filter-picture row_filter-clean
+	row_filter-cts row_filter-grt row_filter-route row_filter-final row_filter-check row_filter-picture \
+	row_filter-clean
 row_filter:           row_filter-place row_filter-reports
 row_filter-synth:     $(TOP_DIR)/1_synth.v
 row_filter-floorplan: $(TOP_DIR)/2_floorplan.def
 row_filter-place:     $(TOP_DIR)/3_place.def
+row_filter-cts:       $(TOP_DIR)/4_cts.def
+row_filter-grt:       $(TOP_DIR)/5_1_grt.def
+row_filter-route:     $(TOP_DIR)/5_route.def
+row_filter-final:     $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds
 row_filter-reports:   $(TOP_DIR)/output_budget.txt $(TOP_DIR)/row_filter_feeds.toml
 row_filter-check:     $(TOP_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
@@ -120,6 +125,91 @@ $(TOP_DIR)/output_budget.txt: $(TOP_DIR)/3_place.def scripts/report_output_budge
 			REPORT_FILE=$(CURDIR)/$@) || exit 1; \
 	done
 	cat $@
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+
+TOP_STAGE_SCRIPTS = flow/common/report_stage.tcl flow/common/report_clock.tcl scripts/report_output_budget.tcl
+
+# $(call top_stage_report,STAGE,PARASITICS): DEF, timing and clock reports of a
+# stage, the clock slew at the typical corner in a session of its own, and
+# the output stream at both budgets. The constraints are read as written,
+# since the flow's copy names the slow library in its driving cells.
+define top_stage_report
+	$(call layout_script,row_filter,$(CURDIR)/flow/common/report_stage.tcl,$(TOP_DIR)/$(1)_report.log,\
+		$(TOP_LAYOUT_VARIABLES) ODB_FILE=$(CURDIR)/$(TOP_DIR)/$(1).odb STAGE_SDC=$(CURDIR)/constraints/row_filter.sdc \
+		STAGE=$(1) STAGE_PARASITICS=$(2) DEF_FILE=$(CURDIR)/$(TOP_DIR)/$(1).def REPORT_DIR=$(CURDIR)/$(TOP_DIR))
+	$(call layout_script,row_filter,$(CURDIR)/flow/common/report_stage.tcl,$(TOP_DIR)/$(1)_slew.log,\
+		$(TOP_LAYOUT_VARIABLES) CORNERS=typical ODB_FILE=$(CURDIR)/$(TOP_DIR)/$(1).odb \
+		STAGE_SDC=$(CURDIR)/constraints/row_filter.sdc STAGE=$(1) STAGE_PARASITICS=$(2) REPORT_DIR=$(CURDIR)/$(TOP_DIR))
+	rm -f $(TOP_DIR)/$(1)_output_budget.txt
+	for share in 0.55 0.65; do \
+		$(call layout_script,row_filter,$(CURDIR)/scripts/report_output_budget.tcl,$(TOP_DIR)/$(1)_output_budget_$$share.log,\
+			$(TOP_LAYOUT_VARIABLES) ODB_FILE=$(CURDIR)/$(TOP_DIR)/$(1).odb OUTPUT_SHARE=$$share CLOCK_TREE_BUILT=1 \
+			STAGE_PARASITICS=$(2) REPORT_FILE=$(CURDIR)/$(TOP_DIR)/$(1)_output_budget.txt) || exit 1; \
+	done
+	cat $(TOP_DIR)/$(1)_summary.txt $(TOP_DIR)/$(1)_clock_slew.txt $(TOP_DIR)/$(1)_output_budget.txt
+endef
+
+# Clock tree, with the constraints read again and timing repaired after it
+$(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_DIR)/3_place.def $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl \
+	constraints/row_filter.sdc tools/tools.mk,$(FLOW_DONT_USE)))
+
+$(TOP_DIR)/4_cts.def: $(TOP_DIR)/cts.sum $(TOP_STAGE_SCRIPTS)
+	@echo "clock tree: row_filter"
+	cp $(TOP_DIR)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-4_1_cts do-4_cts,$(TOP_DIR)/cts.log)
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/4_cts.odb
+	$(call top_stage_report,4_cts,placement)
+
+# Global route, with repair on its parasitics
+$(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_DIR)/4_cts.def $(TOP_FLOW)/config.mk tools/tools.mk,))
+
+$(TOP_DIR)/5_1_grt.def: $(TOP_DIR)/grt.sum
+	@echo "global route: row_filter"
+	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-5_1_grt,$(TOP_DIR)/grt.log)
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/5_1_grt.odb
+	$(call top_stage_report,5_1_grt,global_routing)
+
+# Detailed route and filler cells
+$(eval $(call stamp,$(TOP_DIR)/route.sum,$(TOP_DIR)/5_1_grt.def $(TOP_FLOW)/config.mk tools/tools.mk,))
+
+$(TOP_DIR)/5_route.def: $(TOP_DIR)/route.sum
+	@echo "detailed route: row_filter"
+	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_DIR)/route.log)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/5_route.odb
+	$(call top_stage_report,5_route,extracted)
+
+# Final database, netlist, parasitics and the GDS merged with the partitions'
+$(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/5_route.def $(TOP_FLOW)/config.mk flow/common/pin_datatype.py \
+	tools/tools.mk,))
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds: $(TOP_DIR)/final.sum
+	@echo "final: row_filter"
+	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-finish do-gds,$(TOP_DIR)/final.log)
+	for file in 6_final.odb 6_final.v 6_final.spef 6_final.sdc 6_final.def; do \
+		cp $(TOP_RESULTS)/$$file $(TOP_DIR)/$$file || exit 1; \
+	done
+	$(PYTHON) flow/common/pin_datatype.py $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Core clock skew and insertion delay, flat across the levels
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS_PATH  = $(abspath $(TOP_VIEWS))
+TOP_NETLISTS    = $(TOP_VIEWS_PATH)/filter_lane/filter_lane.v $(TOP_VIEWS_PATH)/rebin/rebin.v \
+	$(CURDIR)/$(TOP_DIR)/6_final.v
+TOP_BLOCK_SPEFS = $(foreach lane,0 1 2 3,u_lane$(lane) $(TOP_VIEWS_PATH)/filter_lane/filter_lane.spef) \
+	u_rebin $(TOP_VIEWS_PATH)/rebin/rebin.spef
+
+.PHONY: row_filter-flat-clock
+row_filter-flat-clock: $(TOP_DIR)/flat_clock.txt
+
+$(TOP_DIR)/flat_clock.txt: $(TOP_DIR)/6_final.def scripts/flat_clock.tcl
+	$(call layout_script,row_filter,$(CURDIR)/scripts/flat_clock.tcl,$(TOP_DIR)/flat_clock.log,\
+		$(TOP_LAYOUT_VARIABLES) FLAT_NETLISTS="$(TOP_NETLISTS)" FLAT_TOP_SPEF=$(CURDIR)/$(TOP_DIR)/6_final.spef \
+		FLAT_BLOCK_SPEFS="$(TOP_BLOCK_SPEFS)" FLAT_REPORT=$(CURDIR)/$@) || { tail -5 $(TOP_DIR)/flat_clock.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Picture
