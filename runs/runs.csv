@@ -17,3 +17,5 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 15,row_filter,placement,44.4,0.0,0.1,10,,1665.0,0.68,uncommitted
 16,row_filter,placement,45.0,0.0,0.6,3,,1732.8,0.68,87a57f3
 17,row_filter,early sign-off,,,,,,,,97151d1
+18,row_filter,clock tree (placed views),,,,,,,,9b93bca
+19,row_filter,detailed route (rebin placed view),-332.5,-31761.2,2.7,18,0,2256.0,0.68,9b93bca
