@@ -233,7 +233,9 @@ effects.
   domain is in reset, or before the core domain has seen ``reg_req`` low after
   its reset, completes with read data 0, and a write is dropped. Because every
   memory must be loaded again after a core reset, either outcome of a write
-  leaves the block consistent.
+  leaves the block consistent. The two clocks are asynchronous, so an access
+  whose ``reg_req`` rises within two ``reg_clk`` cycles after ``rst_n`` rises can
+  fall on either side of that boundary, and may end with either outcome.
 
 If ``CTRL.hold`` is 0 when a core reset ends, no view can start and no load is
 taken. The host recovers as at power-up: write ``CTRL.hold = 1``, load all three
