@@ -58,6 +58,10 @@ export OUTPUT_FIFO_CELLS     = u_output_fifo.*
 # The in_ready reset copy beside the in_ready pin
 export INGEST_GATE_CELLS     = u_core_reset.reset_n[10]*
 
+# The ingest and output pipeline stages next to the rebin, beside its pins
+export REBIN_INGEST_CELLS    = u_ingest_stage2.*
+export REBIN_OUTPUT_CELLS    = u_output_stage1.*
+
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -78,6 +78,73 @@ make_region $block output_fifo $fifo [expr {$core_x1 - $fifo_width}] [expr {$cor
     $core_x1 $corner_y0
 
 # ----------------------------------------------------------------------------
+# Pipeline stages beside the rebin's stream pins
+# ----------------------------------------------------------------------------
+
+# The rebin's stream ports carry a whole cycle inside it, so the top's stage
+# on each side stands in the channel next to the rebin, level with the pins
+# of its bus, and the long run through the lane channel lies between the
+# top's own two stages.
+proc channel_beside_pins {block partitions partition pattern halo} {
+    set micron [$block getDbUnitsPerMicron]
+    set db [$block getDataBase]
+
+    # Pins and edges from the plan, since the partitions are placed later
+    set boxes {}
+    dict for {name place} $partitions {
+        lassign $place cell x y orient
+        set master [$db findMaster $cell]
+        dict set boxes $name [list $x $y [expr {$x + [$master getWidth] / double($micron)}] \
+            [expr {$y + [$master getHeight] / double($micron)}]]
+    }
+    lassign [dict get $partitions $partition] cell x y orient
+    lassign [dict get $boxes $partition] x0 y0 x1 y1
+    set pins {}
+    foreach mterm [[$db findMaster $cell] getMTerms] {
+        if {![string match $pattern [$mterm getName]]} {
+            continue
+        }
+        set box [$mterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        if {$orient eq "MY"} {
+            set px [expr {$x1 - $x0 - $px}]
+        }
+        lappend pins [list [expr {$x + $px}] [expr {$y + $py}]]
+    }
+    if {![llength $pins]} {
+        error "regions: $partition has no pin $pattern"
+    }
+    set ys [lmap pin $pins {lindex $pin 1}]
+    set east [expr {[lindex $pins 0 0] > ($x0 + $x1) / 2}]
+
+    # The facing edge of the nearest partition on the pins' side
+    set near [expr {$east ? inf : -inf}]
+    dict for {name box} $boxes {
+        lassign $box ox0 oy0 ox1 oy1
+        if {$east && $ox0 >= $x1} {
+            set near [expr {min($near, $ox0)}]
+        } elseif {!$east && $ox1 <= $x0} {
+            set near [expr {max($near, $ox1)}]
+        }
+    }
+    if {$east} {
+        list [expr {$x1 + $halo}] [tcl::mathfunc::min {*}$ys] [expr {$near - $halo}] [tcl::mathfunc::max {*}$ys]
+    } else {
+        list [expr {$near + $halo}] [tcl::mathfunc::min {*}$ys] [expr {$x0 - $halo}] [tcl::mathfunc::max {*}$ys]
+    }
+}
+
+set taken [concat $corner $fifo]
+foreach {name cells pattern} [list \
+    ingest_stage $::env(REBIN_INGEST_CELLS) ingest_data* \
+    output_stage $::env(REBIN_OUTPUT_CELLS) output_data*] {
+    lassign [region_members $block $cells $taken] members
+    make_region $block $name $members {*}[channel_beside_pins $block $plan_partitions u_rebin $pattern $plan_halo]
+    lappend taken {*}$members
+}
+
+# ----------------------------------------------------------------------------
 # in_ready reset gate
 # ----------------------------------------------------------------------------
 
@@ -86,6 +153,6 @@ if {$pin eq "NULL" || ![llength [$pin getBPins]]} {
     error "regions: in_ready has no placed pin"
 }
 set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2.0 / $micron}]
-lassign [region_members $block $::env(INGEST_GATE_CELLS) [concat $corner $fifo]] gate
+lassign [region_members $block $::env(INGEST_GATE_CELLS) $taken] gate
 make_region $block ingest_gate $gate $core_x0 [expr {$pin_y - $gate_side / 2}] \
     [expr {$core_x0 + $gate_side}] [expr {$pin_y + $gate_side / 2}]

@@ -79,7 +79,7 @@ $(TOP_DIR)/plan/plan.tcl: $(TOP_DIR)/plan.sum
 		|| { cat $(TOP_DIR)/plan.log; exit 1; }
 	@grep -A20 '^die' $(TOP_DIR)/plan.log
 
-$(eval $(call stamp,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/1_synth.v $(TOP_DIR)/plan/plan.tcl \
+$(eval $(call stamp,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/1_synth.v $(TOP_DIR)/plan/plan.tcl constraints/row_filter.sdc \
 	$(TOP_FLOW)/config.mk $(TOP_FLOW)/post_floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/partitions.tcl \
 	$(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pdn.tcl flow/common/scan_swap.tcl $(TOP_FAST_LIBS) \
 	tools/tools.mk,$(OUTPUT_PINS_EDGE) $(FLOW_DONT_USE)))
