@@ -91,7 +91,7 @@ $(1)_RESULTS = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 $(1)_LOGS    = $(BUILD)/$(1)/flow/logs/asap7/$(1)/base
 $(1)_REPORTS = $(BUILD)/$(1)/flow/reports/asap7/$(1)/base
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views \
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views \
 	$(1)-abstract $(1)-feeds $(1)-picture $(1)-clean
 $(1): $(1)-final $(1)-views
 $(1)-synth:     $(BUILD)/$(1)/1_synth.v
@@ -100,6 +100,7 @@ $(1)-place:     $(BUILD)/$(1)/3_place.def
 $(1)-cts:       $(BUILD)/$(1)/4_cts.def
 $(1)-grt:       $(BUILD)/$(1)/5_1_grt.def
 $(1)-route:     $(BUILD)/$(1)/5_route.def
+$(1)-eco:       $(BUILD)/$(1)/5_eco.def
 $(1)-final:     $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds
 $(1)-views:     $(BUILD)/$(1)/$(1).lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/$(1)_$(corner).lib) \
 	$(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).spef
@@ -177,12 +178,25 @@ $(BUILD)/$(1)/5_route.def: $(BUILD)/$(1)/route.sum
 	cp $$($(1)_RESULTS)/5_route.odb $(BUILD)/$(1)/5_route.odb
 	$$(call stage_report,$(1),5_route,$$($(1)_RESULTS)/5_route.sdc,extracted)
 
-# Final database, netlist, parasitics and GDS
-$(call stamp,$(BUILD)/$(1)/final.sum,$(BUILD)/$(1)/5_route.def flow/$(1)/config.mk $(COMMON)/common.mk \
+# Timing repair on the routed database with extracted wires
+$(call stamp,$(BUILD)/$(1)/eco.sum,$(BUILD)/$(1)/5_route.def flow/$(1)/config.mk $(COMMON)/common.mk \
+	$(COMMON)/back_end.mk $(COMMON)/eco.tcl constraints/$(1).sdc tools/tools.mk,)
+
+$(BUILD)/$(1)/5_eco.def: $(BUILD)/$(1)/eco.sum
+	@echo "routed repair: $(1)"
+	$$(call layout_script,$(1),$(CURDIR)/$(COMMON)/eco.tcl,$(BUILD)/$(1)/eco.log,\
+		ODB_FILE=$(CURDIR)/$(BUILD)/$(1)/5_route.odb ECO_ODB=$(CURDIR)/$(BUILD)/$(1)/5_eco.odb \
+		ECO_SDC=$(CURDIR)/$(BUILD)/$(1)/5_eco.sdc)
+	$$(call stage_report,$(1),5_eco,$(BUILD)/$(1)/5_eco.sdc,extracted)
+
+# Final database, netlist, parasitics and GDS, from the repaired database
+$(call stamp,$(BUILD)/$(1)/final.sum,$(BUILD)/$(1)/5_eco.def flow/$(1)/config.mk $(COMMON)/common.mk \
 	$(COMMON)/back_end.mk $(COMMON)/pin_datatype.py tools/tools.mk,)
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/final.sum
 	@echo "final: $(1)"
+	cp $(BUILD)/$(1)/5_eco.odb $$($(1)_RESULTS)/5_route.odb
+	cp $(BUILD)/$(1)/5_eco.sdc $$($(1)_RESULTS)/5_route.sdc
 	$$(call layout,$(1),do-finish do-gds,$(BUILD)/$(1)/final.log)
 	for file in 6_final.odb 6_final.v 6_final.spef 6_final.sdc; do cp $$($(1)_RESULTS)/$$$$file $(BUILD)/$(1)/$$$$file; done
 	$(PYTHON) $(COMMON)/pin_datatype.py $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/6_final.gds

@@ -45,7 +45,7 @@ proc clock_leaf_buffers {block} {
 # one size above the usual leaf.
 set units  [$block getDbUnitsPerMicron]
 set leaves [clock_leaf_buffers $block]
-set buffer BUFx12f_ASAP7_75t_L
+set buffer $::env(MEMORY_CLOCK_BUFFER)
 set count  0
 foreach iterm $::memory_clock_pins {
     set macro [$iterm getInst]
