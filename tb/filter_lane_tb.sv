@@ -10,7 +10,7 @@ module filter_lane_tb;
   // Constants
   // ==========================================================================
 
-  localparam int PAIRS          = 4;
+  localparam int PAIRS          = 6;
   localparam int BEATS          = 256;
   localparam int KERNEL_WORDS   = 513;
   localparam int TWIDDLE_WORDS  = 257;

@@ -3,6 +3,7 @@
 # make_cases.py : testbench stimulus and expected data from the model
 # ============================================================================
 
+import math
 import os
 import sys
 
@@ -188,7 +189,48 @@ def lane_pairs():
     a[[64, 576]] = 32767
     a[[320, 832]] = -32768
     pairs.append((a, a.copy()))
+
+    # The same impulses shifted to the end of the line, with line b negated,
+    # leave need-2 values in the last step of forward stage 2 while stage 3
+    # needs less. A pass must not count the result registers that still hold
+    # the previous pass's last step.
+    a = np.zeros(half, dtype=np.int64)
+    a[[255, 767]] = 32767
+    a[[511, 1023]] = -32768
+    pairs.append((a, np.clip(-a, -32768, 32767)))
+
+    pairs.append(boundary_pair(generator))
     return pairs
+
+
+# Random lines in which the real part of each load-pass product sits exactly
+# on a rounding boundary, a * C + b * S = 512 (mod 1024), wherever the
+# twiddle allows it, so that a carry lost in the low bits of a multiplier
+# changes the result.
+def boundary_pair(generator):
+    half = rowfilter.HALF
+    cosine, sine = rowfilter.twiddle_pair(twiddle_perturbed(), True)
+    a = generator.integers(-32768, 32768, half)
+    b = generator.integers(-32768, 32768, half)
+    for n in range(half):
+        for _ in range(64):
+            choice = solve_boundary(int(a[n]), int(cosine[n]), int(sine[n]), generator)
+            if choice is not None:
+                b[n] = choice
+                break
+            a[n] = generator.integers(-32768, 32768)
+    return a, b
+
+
+# b with a * C + b * S = 512 (mod 1024) in the 16-bit range, or None
+def solve_boundary(a, cosine, sine, generator):
+    remainder = (512 - a * cosine) % 1024
+    divisor = math.gcd(sine, 1024)
+    if remainder % divisor != 0:
+        return None
+    modulus = 1024 // divisor
+    base = (remainder // divisor) * pow(sine // divisor, -1, modulus) % modulus
+    return base + modulus * int(generator.integers(-32768 // modulus, 32768 // modulus))
 
 
 def lane_cases(tables):
@@ -202,8 +244,8 @@ def lane_cases(tables):
         out_a, out_b = rowfilter.filter_pair(a, b, kernel, twiddles)
         sent += rowfilter.pair_beats(a, b)
         returned += rowfilter.result_beats(out_a, out_b)
-    write_hex("filter_lane/pairs.hex", sent, 128, "four pairs of 256 beats, kernel_ramp")
-    write_hex("filter_lane/results.hex", returned, 192, "results of the four pairs")
+    write_hex("filter_lane/pairs.hex", sent, 128, "%d pairs of 256 beats, kernel_ramp" % (len(sent) // 256))
+    write_hex("filter_lane/results.hex", returned, 192, "results of the %d pairs" % (len(sent) // 256))
 
 # ============================================================================
 # Main
