@@ -142,6 +142,12 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_c
 # so a path needs only to settle within one core cycle.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $core_period
 
+# scan_en, timed on clk, also reaches the register-port flops. It changes
+# only at the shift rate, so those paths get one shift cycle from the port in
+# place of the bound above, which counts from a clk register and would charge
+# the port its reference latency once the tree is built.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] 10000.0
+
 # The clocks are asynchronous, so a hold check from clk to reg_clk compares
 # unrelated edges. The held data and the synchronizers stand in for it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

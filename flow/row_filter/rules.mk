@@ -104,7 +104,7 @@ $(TOP_DIR)/row_filter_feeds.toml: $(TOP_DIR)/2_floorplan.def $(TOP_FLOW)/floorpl
 # Placement: global placement, scan stitching, repair and legalization
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(TOP_DIR)/place.sum,$(TOP_DIR)/2_floorplan.def $(TOP_FLOW)/config.mk \
+$(eval $(call stamp,$(TOP_DIR)/place.sum,$(TOP_DIR)/2_floorplan.def constraints/row_filter.sdc $(TOP_FLOW)/config.mk \
 	$(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/scan.tcl flow/common/report_place.tcl tools/tools.mk,$(FLOW_DONT_USE)))
 
 $(TOP_DIR)/3_place.def: $(TOP_DIR)/place.sum
@@ -113,6 +113,7 @@ $(TOP_DIR)/3_place.def: $(TOP_DIR)/place.sum
 	$(call layout_script,row_filter,$(FLOW_HOME)/scripts/write_def.tcl,$(TOP_DIR)/3_3_place_gp_def.log,\
 		$(TOP_LAYOUT_VARIABLES) ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb DEF_FILE=$(CURDIR)/$(TOP_DIR)/3_3_place_gp.def)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/3_place.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/3_place.sdc
 	$(call layout_script,row_filter,$(CURDIR)/flow/common/report_place.tcl,$(TOP_DIR)/place_report.log,\
 		$(TOP_LAYOUT_VARIABLES) DEF_FILE=$(CURDIR)/$@ REPORT_DIR=$(CURDIR)/$(TOP_DIR))
 
@@ -158,7 +159,7 @@ $(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_DIR)/3_place.def $(TOP_FLOW)/config
 
 $(TOP_DIR)/4_cts.def: $(TOP_DIR)/cts.sum $(TOP_STAGE_SCRIPTS)
 	@echo "clock tree: row_filter"
-	cp $(TOP_DIR)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.sdc $(TOP_RESULTS)/
 	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-4_1_cts do-4_cts,$(TOP_DIR)/cts.log)
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/4_cts.odb
 	$(call top_stage_report,4_cts,placement)
