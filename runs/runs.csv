@@ -19,3 +19,7 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 17,row_filter,early sign-off,,,,,,,,97151d1
 18,row_filter,clock tree (placed views),,,,,,,,9b93bca
 19,row_filter,detailed route (rebin placed view),-332.5,-31761.2,2.7,18,0,2256.0,0.68,9b93bca
+20,row_filter,placement (lead counted twice),-198.1,-20790.7,0.1,,,1815.5,0.68,uncommitted
+21,row_filter,placement,-76.9,-122.8,0.8,,,1702.1,0.68,9b93bca
+22,row_filter,detailed route,-258.3,-24282.0,4.4,294,0,,0.68,c6a29ad
+23,row_filter,detailed route,-12.0,-54.8,12.9,192,0,2064.9,0.68,57a8a9e
