@@ -44,7 +44,8 @@
     ],
     "seconds": 1,
     "plusargs": [
-      "+test=pairs"
+      "+test=pairs",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -247,6 +247,12 @@ def lane_cases(tables):
     write_hex("filter_lane/pairs.hex", sent, 128, "%d pairs of 256 beats, kernel_ramp" % (len(sent) // 256))
     write_hex("filter_lane/results.hex", returned, 192, "results of the %d pairs" % (len(sent) // 256))
 
+    # pair 0 again, after a reload with the window kernel and nominal twiddles
+    a, b = lane_pairs()[0]
+    out_a, out_b = rowfilter.filter_pair(a, b, tables["kernel_window"], tables["twiddle_nominal"])
+    write_hex("filter_lane/reloaded_results.hex", rowfilter.result_beats(out_a, out_b), 192,
+              "results of pair 0 with kernel_window and the nominal twiddles")
+
 # ============================================================================
 # Main
 # ============================================================================
