@@ -9,9 +9,13 @@
 // ============================================================================
 
 // Takes a pair, waits a fixed time and returns 256 times each line sample,
-// with registers on its side of every port as a lane has.
+// with registers on its side of every port as a lane has. It samples the
+// rebin's outputs on the falling edge and drives its own just after the
+// rising edge, so that neither meets a register behind a clock gate on the
+// same edge of a zero-delay netlist.
 module rebin_lane_stand_in #(
-  parameter int LATENCY = 1000
+  parameter int  LATENCY       = 1000,
+  parameter real DRIVE_SKEW_NS = 0.02
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,9 +32,15 @@ module rebin_lane_stand_in #(
   typedef enum logic [1:0] {IDLE, LOADING, FILTERING, UNLOADING} state_t;
 
   state_t       state;
+  logic         pair_valid_s;
+  logic [127:0] pair_data_s;
+  logic         result_ready_s;
   logic         pair_valid_q;
   logic [127:0] pair_data_q;
   logic         result_ready_q;
+  logic         pair_ready_q;
+  logic         result_valid_q;
+  logic [191:0] result_data_q;
   logic [127:0] lines [256];
   int           count;
   int           timer;
@@ -43,10 +53,29 @@ module rebin_lane_stand_in #(
     return result;
   endfunction
 
+  always @(negedge clk) begin
+    pair_valid_s   <= pair_valid;
+    pair_data_s    <= pair_data;
+    result_ready_s <= result_ready;
+  end
+
   always_ff @(posedge clk) begin
-    pair_valid_q   <= pair_valid;
-    pair_data_q    <= pair_data;
-    result_ready_q <= result_ready;
+    pair_valid_q   <= pair_valid_s;
+    pair_data_q    <= pair_data_s;
+    result_ready_q <= result_ready_s;
+  end
+
+  initial begin
+    pair_ready   = 1'b0;
+    result_valid = 1'b0;
+    result_data  = '0;
+  end
+
+  always @(posedge clk) begin
+    #(DRIVE_SKEW_NS);
+    pair_ready   = pair_ready_q;
+    result_valid = result_valid_q;
+    result_data  = result_data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -54,13 +83,13 @@ module rebin_lane_stand_in #(
       state           <= IDLE;
       count           <= 0;
       timer           <= 0;
-      pair_ready      <= 1'b0;
-      result_valid    <= 1'b0;
-      result_data     <= '0;
+      pair_ready_q    <= 1'b0;
+      result_valid_q  <= 1'b0;
+      result_data_q   <= '0;
       protocol_errors <= 0;
       pairs_done      <= 0;
     end else begin
-      result_valid <= 1'b0;
+      result_valid_q <= 1'b0;
       case (state)
         IDLE: begin
           if (pair_valid_q) begin
@@ -94,16 +123,16 @@ module rebin_lane_stand_in #(
           if (pair_valid_q) begin
             protocol_errors <= protocol_errors + 1;
           end
-          result_valid <= 1'b1;
-          result_data  <= scaled(lines[count]);
-          count        <= count + 1;
+          result_valid_q <= 1'b1;
+          result_data_q  <= scaled(lines[count]);
+          count          <= count + 1;
           if (count == 255) begin
             pairs_done <= pairs_done + 1;
             state      <= IDLE;
           end
         end
       endcase
-      pair_ready <= state == IDLE && !pair_valid_q;
+      pair_ready_q <= state == IDLE && !pair_valid_q;
     end
   end
 
@@ -121,6 +150,11 @@ module rebin_tb;
   localparam int OFFSET_WORDS  = 512;
   localparam int CREDITS       = 8;
   localparam int LANE_LATENCY  = 1000;
+
+  // Inputs change this long after a rising edge and outputs are sampled on
+  // the falling edge, so that neither meets a register behind a clock gate
+  // on the same edge of a zero-delay netlist.
+  localparam real DRIVE_SKEW_NS = 0.02;
 
   localparam logic [1:0] TARGET_OFFSET = 2'd1;
 
@@ -208,7 +242,8 @@ module rebin_tb;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     rebin_lane_stand_in #(
-      .LATENCY (LANE_LATENCY)
+      .LATENCY       (LANE_LATENCY),
+      .DRIVE_SKEW_NS (DRIVE_SKEW_NS)
     ) u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -271,18 +306,14 @@ module rebin_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
     if (cycle > 600000) begin
       fail($sformatf("watchdog: ingest view %0d beat %0d", ingest_view, ingest_beat));
       finish_run();
     end
 
-    if (ingest_valid) begin
-      ingest_beat++;
-      if (ingest_beat == BEATS) begin
-        ingest_beat = 0;
-        ingest_view++;
-      end
-    end
     if (rst_n && ingest_credit === 1'b1) begin
       ingest_credits++;
       if (ingest_credits > CREDITS) begin
@@ -290,13 +321,25 @@ module rebin_tb;
         ingest_credits = CREDITS;
       end
     end
+  end
+
+  // the beat sent at this edge, then the next one
+  always @(posedge clk) begin
+    #(DRIVE_SKEW_NS);
+    if (ingest_valid) begin
+      ingest_beat++;
+      if (ingest_beat == BEATS) begin
+        ingest_beat = 0;
+        ingest_view++;
+      end
+    end
 
     if (streaming && ingest_view < VIEWS && ingest_credits > 0) begin
-      ingest_valid <= 1'b1;
-      ingest_data  <= ingest_view == 0 ? ingest_a[ingest_beat] : ingest_b[ingest_beat];
+      ingest_valid = 1'b1;
+      ingest_data  = ingest_view == 0 ? ingest_a[ingest_beat] : ingest_b[ingest_beat];
       ingest_credits--;
     end else begin
-      ingest_valid <= 1'b0;
+      ingest_valid = 1'b0;
     end
   end
 
@@ -311,9 +354,8 @@ module rebin_tb;
   bit freed = 1'b0;
   int mismatches = 0;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     logic [191:0] expected;
-    bit drain;
 
     if (rst_n && output_valid === 1'b1) begin
       buffered++;
@@ -339,9 +381,14 @@ module rebin_tb;
         end
       end
     end
+  end
 
-    // A credit returns one cycle after its entry is freed.
-    output_credit <= freed;
+  // A credit returns one cycle after its entry is freed.
+  always @(posedge clk) begin
+    bit drain;
+
+    #(DRIVE_SKEW_NS);
+    output_credit = freed;
     if ((cycle % 200) == 0) begin
       drain_phase = $urandom_range(3);
     end
@@ -361,6 +408,12 @@ module rebin_tb;
   // Run
   // ==========================================================================
 
+  // Every drive happens just after a rising edge.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(DRIVE_SKEW_NS);
+  endtask
+
   initial begin
     real period;
     int  smallest;
@@ -376,9 +429,9 @@ module rebin_tb;
     $readmemh("tests/cases/rebin/output_a.hex", expect_a);
     $readmemh("tests/cases/rebin/output_b.hex", expect_b);
 
-    repeat (20) @(negedge clk);
+    repeat (20) next_cycle();
     rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (4) next_cycle();
 
     // offset table, entry by entry
     smallest = 127;
@@ -391,19 +444,19 @@ module rebin_tb;
       row = int'($signed(cfg_data[15:8]));
       smallest = row < smallest ? row : smallest;
       largest = row > largest ? row : largest;
-      @(negedge clk);
+      next_cycle();
       cfg_valid = 1'b0;
-      repeat ($urandom_range(1)) @(negedge clk);
+      repeat ($urandom_range(1)) next_cycle();
     end
     offset_min = 8'(smallest);
     offset_max = 8'(largest);
-    repeat (4) @(negedge clk);
+    repeat (4) next_cycle();
     run = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (4) next_cycle();
 
     streaming = 1'b1;
     wait (output_view == VIEWS);
-    repeat (200) @(negedge clk);
+    repeat (200) next_cycle();
 
     for (int lane = 0; lane < 4; lane++) begin
       if (protocol_errors[lane] != 0) begin
