@@ -62,6 +62,13 @@ module row_filter_tb;
   localparam int CORE_RESET_GRACE     = 3;
   localparam int REGISTER_RESET_GRACE = 3;
 
+  // No input changes, and no output is sampled, on a rising edge of its
+  // clock, so that neither meets a register behind a clock gate on the same
+  // edge of a zero-delay netlist. Register-port inputs and resets change
+  // this long after the rising edge, and outputs are sampled on the falling
+  // edge. The two streams are sampled and driven on the falling edge of
+  // clk: a further simulation step in every clk cycle would cost about 15%
+  // of the run time, which the top-level run does not have.
   localparam real    DRIVE_SKEW_NS   = 0.02;
   localparam longint WATCHDOG_CYCLES = 800000;
 
@@ -244,23 +251,14 @@ module row_filter_tb;
   endfunction
 
   // ==========================================================================
-  // Ingest driver
+  // Ingest monitor and driver
   // ==========================================================================
 
   int ingest_phase = 0;
 
-  always @(posedge clk) begin
-    bit offering;
-    bit send;
-
-    cycle <= cycle + 1;
-    if (cycle > WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog after %0d cycles: ingest view %0d beat %0d, output view %0d beat %0d",
-                     cycle, ingest_view, ingest_beat, output_view, output_beat));
-      finish_run();
-    end
-
-    // transfer at this edge
+  // A beat whose in_valid has just been driven is taken at the next rising
+  // edge if in_ready is high now.
+  task automatic monitor_ingest();
     if (in_valid && in_ready) begin
       if (core_quiet && quiet_faults < 10) begin
         quiet_faults++;
@@ -273,7 +271,7 @@ module row_filter_tb;
           first_ingest_cycle[ingest_view] = cycle;
         end
         if (ingest_beat == 0 && ingest_view == 0) begin
-          first_ingest_ns = $realtime;
+          first_ingest_ns = $realtime + clk_period_ns / 2.0;
         end
         ingest_beat++;
         if (ingest_beat == BEATS) begin
@@ -282,8 +280,12 @@ module row_filter_tb;
         end
       end
     end
+  endtask
 
-    // next beat
+  task automatic drive_ingest();
+    bit offering;
+    bit send;
+
     if ((cycle & 63) == 0) begin
       ingest_phase = $urandom_range(3);
     end
@@ -299,13 +301,13 @@ module row_filter_tb;
       end
       default: send = 1'b1;
     endcase
-    in_valid <= offering && send;
+    in_valid = offering && send;
     if (ingest_view < ingest_plan.size()) begin
-      in_data <= ingest_word(ingest_plan[ingest_view], ingest_beat);
+      in_data = ingest_word(ingest_plan[ingest_view], ingest_beat);
     end else begin
-      in_data <= ingest_a[0];
+      in_data = ingest_a[0];
     end
-  end
+  endtask
 
   // ==========================================================================
   // Output checker and ready driver
@@ -315,12 +317,12 @@ module row_filter_tb;
   logic stalled = 1'b0;
   logic [191:0] stalled_data;
 
-  always @(posedge clk) begin
+  // Likewise for an output beat and the out_ready just driven.
+  task automatic monitor_output();
     logic [191:0] expected;
     int row;
     int group;
 
-    // transfer at this edge
     if (judging && out_valid && out_ready) begin
       if (core_quiet && quiet_faults < 10) begin
         quiet_faults++;
@@ -345,7 +347,7 @@ module row_filter_tb;
             last_output_cycle[output_view] = cycle;
           end
           if (output_view == 1) begin
-            last_output_ns = $realtime;
+            last_output_ns = $realtime + clk_period_ns / 2.0;
           end
           output_beat = 0;
           output_view++;
@@ -368,24 +370,40 @@ module row_filter_tb;
     end
     stalled = judging && out_valid && !out_ready && rst_n;
     stalled_data = out_data;
+  endtask
 
-    // ready pattern
+  task automatic drive_ready();
     if ((cycle & 127) == 0) begin
       ready_phase = $urandom_range(4);
     end
     case (ready_mode)
       RANDOM: begin
         case (ready_phase)
-          0:       out_ready <= 1'b1;
-          1:       out_ready <= $urandom_range(99) < 50;
-          2:       out_ready <= ~out_ready;
-          3:       out_ready <= $urandom_range(99) < 90;
-          default: out_ready <= 1'b0;
+          0:       out_ready = 1'b1;
+          1:       out_ready = $urandom_range(99) < 50;
+          2:       out_ready = ~out_ready;
+          3:       out_ready = $urandom_range(99) < 90;
+          default: out_ready = 1'b0;
         endcase
       end
-      HELD_LOW: out_ready <= 1'b0;
-      default:  out_ready <= 1'b1;
+      HELD_LOW: out_ready = 1'b0;
+      default:  out_ready = 1'b1;
     endcase
+  endtask
+
+  // Both streams: the inputs for the next rising edge, then the transfers
+  // that they make there.
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog after %0d cycles: ingest view %0d beat %0d, output view %0d beat %0d",
+                     cycle, ingest_view, ingest_beat, output_view, output_beat));
+      finish_run();
+    end
+    drive_ingest();
+    drive_ready();
+    monitor_ingest();
+    monitor_output();
   end
 
   // ==========================================================================
@@ -396,7 +414,7 @@ module row_filter_tb;
   logic previous_ack = 1'b0;
   int   register_faults = 0;
 
-  always @(posedge reg_clk) begin
+  always @(negedge reg_clk) begin
     if (register_quiet && reg_ack !== 1'b0 && register_faults < 10) begin
       register_faults++;
       fail("reg_ack high in a register-port reset, or before reg_req has been low after it");
@@ -423,9 +441,10 @@ module row_filter_tb;
   // Register accesses
   // ==========================================================================
 
-  // Requests change just after a rising edge of reg_clk, and an access
-  // that follows another starts on the edge where the last one ended. With
-  // now set, the caller has already placed the request on its edge.
+  // Requests change just after a rising edge of reg_clk and reg_ack is
+  // sampled on the falling edges. An access that follows another starts on
+  // the edge where the last one ended. With now set, the caller has already
+  // placed the request just after its edge.
   real access_end_ns = -1.0;
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -444,7 +463,7 @@ module row_filter_tb;
     reg_req   = 1'b1;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < 2000);
     if (reg_ack !== 1'b1) begin
@@ -455,18 +474,29 @@ module row_filter_tb;
     if (write && read_data !== 32'h0) begin
       fail($sformatf("reg_rdata %h on a write to %h", read_data, address));
     end
-    #(DRIVE_SKEW_NS);
+    reg_drive_edge();
     reg_req = 1'b0;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b0 && waited < 2000);
     if (reg_ack !== 1'b0) begin
       fail($sformatf("reg_ack stays high after the access to %h", address));
       finish_run();
     end
+    @(posedge reg_clk);
     access_end_ns = $realtime;
+  endtask
+
+  task automatic reg_drive_edge();
+    @(posedge reg_clk);
+    #(DRIVE_SKEW_NS);
+  endtask
+
+  task automatic core_drive_edge();
+    @(posedge clk);
+    #(DRIVE_SKEW_NS);
   endtask
 
   task automatic reg_write_word(logic [15:0] address, logic [31:0] data);
@@ -585,9 +615,9 @@ module row_filter_tb;
     repeat (24) @(posedge clk);
     judging = 1'b1;
     register_reset = 1'b0;
-    @(negedge reg_clk);
+    reg_drive_edge();
     reg_rst_n = 1'b1;
-    @(negedge clk);
+    core_drive_edge();
     rst_n = 1'b1;
     wait_status(DRAINED, DRAINED, "drained after reset");
     note("out of reset");
@@ -626,15 +656,17 @@ module row_filter_tb;
   // ==========================================================================
 
   // rst_n low while traffic stops, with accesses that meet the reset, then
-  // released with an access in the first reg_clk cycle after it. The core
-  // domain has not seen reg_req low by then, so that access reads 0.
+  // released with an access in the first reg_clk cycle after it. Whether
+  // the core domain has seen reg_req low before that access arrives depends
+  // on where the release falls between the clock edges, so the access reads
+  // either 0 or the STATUS of a core just out of reset, which holds no valid
+  // or error bit and sets drained only with hold 1.
   task automatic pulse_core_reset(bit hold);
     logic [31:0] data;
 
-    @(negedge clk);
+    core_drive_edge();
     rst_n = 1'b0;
     repeat (CORE_RESET_GRACE) @(posedge clk);
-    @(negedge clk);
     core_quiet = 1'b1;
     ready_mode = FULL_RATE;
     reset_streams();
@@ -650,10 +682,10 @@ module row_filter_tb;
     expect_read(ADDRESS_ID, ID_VALUE, "ID in a core reset");
     repeat (4) @(posedge clk);
 
-    @(negedge reg_clk);
+    reg_drive_edge();
     rst_n = 1'b1;
     reg_access(1'b0, ADDRESS_STATUS, '0, data, 1'b1);
-    if (data !== 32'h0) begin
+    if (data !== 32'h0 && data !== {31'b0, hold}) begin
       fail($sformatf("STATUS read just after the core reset: %h", data));
     end
     expect_hold(hold, "CTRL after a core reset");
@@ -667,25 +699,25 @@ module row_filter_tb;
                                       bit keep_request);
     logic [31:0] data;
 
-    @(negedge reg_clk);
+    reg_drive_edge();
     reg_write = write;
     reg_addr  = address;
     reg_wdata = write_data;
     reg_req   = 1'b1;
-    @(negedge reg_clk);
+    reg_drive_edge();
     register_reset = 1'b1;
     reg_rst_n = 1'b0;
-    @(negedge reg_clk);
+    reg_drive_edge();
     reg_req = keep_request;
     repeat (REGISTER_RESET_GRACE) @(posedge reg_clk);
     register_quiet = 1'b1;
     repeat (6) @(posedge reg_clk);
 
-    @(negedge reg_clk);
+    reg_drive_edge();
     reg_rst_n = 1'b1;
     if (keep_request) begin
       repeat (24) @(posedge reg_clk);
-      @(negedge reg_clk);
+      reg_drive_edge();
       reg_req = 1'b0;
       repeat (4) @(posedge reg_clk);
       register_quiet = 1'b0;
@@ -921,6 +953,7 @@ module row_filter_tb;
     write_hold(1'b0);
     ready_mode = HELD_LOW;
     repeat (40) @(posedge clk);
+    @(negedge clk);
     if (out_valid !== 1'b1 || output_view != 2) begin
       fail("the core reset does not meet a stalled output beat in mid-view");
     end
