@@ -262,6 +262,10 @@ module rebin_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // The constraints time scan_en as a multicycle path, which holds only
+  // while it stays 0 in functional mode.
+  always @(negedge clk) if (scan_en !== 1'b0) $error("scan_en is not 0 in a functional run");
+
   // ==========================================================================
   // Cases
   // ==========================================================================
