@@ -398,7 +398,9 @@ cfg_data[15:0]        in     entry value
 The top sends configuration entries one at a time, in order from entry 0 and
 only while the block is drained, so a partition writes an SRAM word when the
 last entry of that word arrives and needs no checks of its own. Entries may
-come in consecutive cycles. Loads of
+come in consecutive cycles. The top sends none until two cycles after the
+partition's ``rst_n`` has risen, because the partition registers its reset at
+the port. Loads of
 different memories may interleave, so each memory has its own staging
 register.
 

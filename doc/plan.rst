@@ -763,23 +763,30 @@ the RTL. The top-level testbench is self-checking, written from the
 specification by an author other than the RTL's, and compares every output
 beat with the model. Each reset run asserts that no transfer completes while
 the synchronized reset is asserted and makes an access in the first cycle
-after the reset ends. The runs are selected with ``+test``.
+after the reset ends.
+
+The top-level bench has one run, ``+test=workload``, because the design
+simulates at about 15,000 cycles a second and every further run would load
+the three memories and fill the pipeline again. The run keeps within the
+40 s budget of the sign-off bench at about 33 s. It passes through the phases
+below in order, and sign-off takes the power activity from the two sustained
+views alone.
 
 ================  ==================================================================================
-Run               Case
+Phase             Case
 ================  ==================================================================================
+registers         register map, reset values, out-of-order and interleaved loads, ``load_error`` and
+                  its clearing, a register-port reset during a load with ``reg_req`` held high
+spread limit      a table of spread 6 rejected without a hang, then spread 5 taken
 workload          two views at full rate on both streams, back to back without a gap, with
-                  different data and an offset table of both signs and a nonzero spread, and a
-                  kernel whose bin 1,024 differs from its neighbours, printing both figures and
-                  giving the activity for power
-backpressure      gaps on ``in_valid`` and random ``out_ready`` patterns
-registers         register accesses during traffic, memory writes while a view runs, out-of-order
-                  writes, ``load_error`` and its clearing
-reload            hold at a view boundary, reload of the offset table and the kernel, next view
-core_reset        core reset alone in mid-traffic with ``out_ready`` low, dispatch held until all
-                  three memories are loaded again
-reg_reset         register-port reset alone in mid-traffic and in mid-access
-spread_limit      a table of spread 6 rejected without a hang, then spread 5 at full rate
+                  different data and an offset table of both signs and spread 5, and a kernel whose
+                  bin 1,024 differs from its neighbours, printing both figures; a register-port
+                  reset in mid-traffic during the second view
+reload            hold at a view boundary, reload of the offset table and the kernel, a third view
+                  with gaps on ``in_valid``, random ``out_ready`` and window writes during traffic
+core reset        core reset alone in mid-traffic with ``out_ready`` low, accesses during and just
+                  after it, dispatch held until all three memories are loaded again, an illegal
+                  table kept through a reset
 ================  ==================================================================================
 
 The workload run goes on into its second view without a gap, so that the view
