@@ -110,8 +110,7 @@ module lane_twiddle (
   // Macro inputs
   // --------------------------------------------------------------------------
 
-  // Loads come while no pair's result is used, so a load write that meets a
-  // read can only change a pair whose results are discarded.
+  // Loads only come while the lane is idle, so a load write never meets a read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_a_enable <= 1'b0;
