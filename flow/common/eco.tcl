@@ -27,34 +27,89 @@ remove_fillers
 repair_routed_timing {*}$repair_args
 
 # ----------------------------------------------------------------------------
-# Input registers far from their ports
+# Port buffers
 # ----------------------------------------------------------------------------
 
-# A port register can stand next to the logic it feeds, far from its pin:
-# one of the rebin's was placed 320 um from its lane's pin and missed by
-# 0.1 ps, which the repair could not mend. Such a register is moved a
-# fifth of the way towards its pin, where both its paths met, and its nets
-# are routed again.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# Sign-off asks for a buffer between every switching port and the logic.
+# Rebuilt logic can take its place: the rebin's repairs left 12 ports that
+# met a gate directly. Such a port gets a buffer back at its pin, and later
+# repairs keep the buffers of ports.
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc pin_centre {port} {
+    set box [$port getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set bare {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set facing [expr {[$port getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq $facing && ![is_buffer [$iterm getInst]]} {
+            lappend bare $port
+            break
+        }
+    }
+}
+foreach port $bare {
+    puts "Buffer at port [$port getName]"
+    set net [$port getNet]
+    lassign [pin_centre $port] x y
+    global_route -start_incremental
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name port_buffer -net_name port_buffer
+    detailed_placement
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+}
+if {[llength $bare]} {
+    detailed_route
+}
+
+# ----------------------------------------------------------------------------
+# Port registers far from their pins
+# ----------------------------------------------------------------------------
+
+# A port register can stand next to the logic it serves, far from its pin:
+# one of the rebin's was placed 320 um from its lane's pin and missed by
+# 0.1 ps, which the repair could not mend. A port register on a path that
+# still misses is moved a fifth of the way towards its pin, where both of
+# its paths met, and its nets are routed again.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set moved {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0 -corner slow] {
-    set start [get_full_name [get_property $path startpoint]]
-    set name  [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-    set port  [$block findBTerm $start]
-    set inst  [$block findInst $name]
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    set port  [$block findBTerm [get_full_name $start]]
+    set pin   $end
+    if {$port eq "NULL"} {
+        set port [$block findBTerm [get_full_name $end]]
+        set pin  $start
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
     if {$port eq "NULL" || $inst eq "NULL" || $name in $moved} {
         continue
     }
-    set pin [$port getBBox]
+    lassign [pin_centre $port] pin_x pin_y
     lassign [$inst getLocation] x y
-    set x [expr {int($x + 0.2 * (([$pin xMin] + [$pin xMax]) / 2 - $x))}]
-    set y [expr {int($y + 0.2 * (([$pin yMin] + [$pin yMax]) / 2 - $y))}]
     lappend moved $name
-    puts "Moved $name towards $start"
+    puts "Moved $name towards [$port getName]"
 
     global_route -start_incremental
-    $inst setLocation $x $y
+    $inst setLocation [expr {int($x + 0.2 * ($pin_x - $x))}] [expr {int($y + 0.2 * ($pin_y - $y))}]
     $inst setPlacementStatus PLACED
     detailed_placement
     foreach iterm [$inst getITerms] {
@@ -67,6 +122,10 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max
 }
 if {[llength $moved]} {
     detailed_route
+}
+
+if {[llength $moved] || [llength $bare]} {
+    set_opt_config -keep_port_buffers 1
     repair_routed_timing {*}$repair_args
 }
 
