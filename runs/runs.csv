@@ -23,3 +23,6 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 21,row_filter,placement,-76.9,-122.8,0.8,,,1702.1,0.68,9b93bca
 22,row_filter,detailed route,-258.3,-24282.0,4.4,294,0,,0.68,c6a29ad
 23,row_filter,detailed route,-12.0,-54.8,12.9,192,0,2064.9,0.68,57a8a9e
+24,filter_lane,equivalence,,,,,,,,c48c22d
+24,rebin,equivalence,,,,,,,,c48c22d
+24,row_filter,equivalence,,,,,,,,c48c22d
