@@ -26,7 +26,7 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 24,filter_lane,equivalence,,,,,,,,c48c22d
 24,rebin,equivalence,,,,,,,,c48c22d
 24,row_filter,equivalence,,,,,,,,c48c22d
-24,filter_lane,clock tree,10.9,0.0,15.0,,,7756.6,0.66,996ff93
-25,filter_lane,routed repair,8.5,0.0,10.6,0,0,7868.8,0.66,996ff93
-26,rebin,routed repair,-0.4,-0.4,8.8,56,0,7547.6,0.64,996ff93
-27,filter_lane,sign-off,4.7,0.0,9.9,0,0,7880.5,0.66,996ff93
+25,filter_lane,clock tree,10.9,0.0,15.0,,,7756.6,0.66,996ff93
+26,filter_lane,routed repair,8.5,0.0,10.6,0,0,7868.8,0.66,996ff93
+27,rebin,routed repair,-0.4,-0.4,8.8,56,0,7547.6,0.64,996ff93
+28,filter_lane,sign-off,4.7,0.0,9.9,0,0,7880.5,0.66,996ff93

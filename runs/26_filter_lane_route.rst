@@ -1,8 +1,8 @@
 ==============================================
-Run 25: filter lane, global and detailed route
+Run 26: filter lane, global and detailed route
 ==============================================
 
-The lane's tree of run 24 was taken through the global route, the detailed
+The lane's tree of run 25 was taken through the global route, the detailed
 route and the final stage. The first global route overflowed by 33 tracks,
 24 after the repair on its parasitics, on 1-track edges in the middle of
 the band (98 to 124 um, 77 to 99 um) where the crossbars draw their wires

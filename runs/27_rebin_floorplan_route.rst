@@ -1,5 +1,5 @@
 =========================================
-Run 26: rebin, memory columns and route
+Run 27: rebin, memory columns and route
 =========================================
 
 The rebin was taken from its placement through the clock tree, the routes
@@ -64,7 +64,7 @@ pin of each such port. With those 33 buffers the repair ended 0.4 ps short
 on the output ``result_ready2``, whose register also stands far from its
 pin.
 
-The table gives the figures of each stage, as for the lane (run 25).
+The table gives the figures of each stage, as for the lane (run 26).
 
 ================  =========  ========  ===============  =========  ========  ======  =====
 Stage             Setup WNS  Hold WNS  Arrivals (ps)    Port regs  Overflow  Cells   SLVT

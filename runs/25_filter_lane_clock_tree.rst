@@ -1,5 +1,5 @@
 =====================================
-Run 24: filter lane, clock tree
+Run 25: filter lane, clock tree
 =====================================
 
 The lane's clock tree was built from the placed database of run 04, with
@@ -47,5 +47,5 @@ count from the mean arrival, and setup and hold are repaired at both
 corners with the memories' view in each. Most hold buffers sit at the
 memory inputs, which need 55 ps of hold with the derate. The clock slew at
 the register pins was at most 30 ps at the typical corner. After the
-placement of run 25 the same step gave arrivals of 271 to 298 ps, port
+placement of run 26 the same step gave arrivals of 271 to 298 ps, port
 registers within 19 ps and 3,232 hold buffers.

@@ -1,8 +1,8 @@
 =====================================
-Run 27: filter lane, sign-off
+Run 28: filter lane, sign-off
 =====================================
 
-The routed lane of run 25 was signed off with its configuration naming
+The routed lane of run 26 was signed off with its configuration naming
 both modes, the 60% port budgets with their driver and load, the inserted
 scan ports, and the supply fed only at the 352 points a net where the
 top's M7 straps cross the lane's M6 straps. The VDD points hold for all
