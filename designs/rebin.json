@@ -43,9 +43,10 @@
       "tests/cases/view_b",
       "tests/cases/rebin"
     ],
-    "seconds": 3,
+    "seconds": 5,
     "plusargs": [
-      "+test=views"
+      "+test=views",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -161,6 +161,12 @@ def top_cases(tables):
 # Rebin partition
 # ============================================================================
 
+# The two-sign table four rows lower (n from -7 to -2), so that the first
+# pair of a view needs row 0 alone and leaves soon after a reset
+def offset_low(tables):
+    return tables["offset_spread5"] - 4 * 256
+
+
 # The bench's stand-in lanes return 256 times each line sample.
 def rebin_cases(tables, views):
     offsets = tables["offset_spread5"]
@@ -169,6 +175,16 @@ def rebin_cases(tables, views):
         out = rowfilter.inverse_rows(256 * lines, offsets)
         write_hex("rebin/output_%s.hex" % name[-1], rowfilter.output_beats(out), 192,
                   "rebin output beats of %s with offset_spread5 and stand-in lanes" % name)
+
+    low = offset_low(tables)
+    assert rowfilter.offset_spread(low) == 5
+    assert (low >> 8).min() == -7 and (low >> 8).max() == -2
+    write_hex("rebin/offset_low.hex", rowfilter.offset_registers(low), 32,
+              "register words of offset_low, in register order")
+    lines = rowfilter.forward_lines(views["view_b"], low)
+    out = rowfilter.inverse_rows(256 * lines, low)
+    write_hex("rebin/output_low_b.hex", rowfilter.output_beats(out), 192,
+              "rebin output beats of view_b with offset_low and stand-in lanes")
 
 # ============================================================================
 # Filter lane partition
