@@ -144,7 +144,9 @@ Bit  Name            Meaning
 PAIRTIME is the largest number of ``clk`` cycles, over all pairs finished since
 the core reset, from the cycle in which the rebin partition sent the first beat
 of a pair to a lane to the cycle in which it took the last result beat of that
-pair. It saturates at 65,535 and is 0 until a pair has finished. It includes
+pair. It saturates at 65,535 and is 0 until a pair has finished. It also
+counts the cycles in which a finished pair waits for room in the window, so
+with a slow output stream it can exceed the lane's own time. It includes
 the boundary registers on both sides of the lane, so it bounds the lane's own
 pair time from above.
 
@@ -390,7 +392,7 @@ scan_en               in     scan shift enable
 scan_in[3:0]          in     scan chain inputs
 scan_out[3:0]         out    scan chain outputs
 cfg_valid             in     one configuration entry this cycle
-cfg_target[1:0]       in     1 offset table, 2 kernel, 3 twiddle table
+cfg_target[1:0]       in     1 offset table, 2 kernel, 3 twiddle table, 0 none
 cfg_index[10:0]       in     entry index, as in 3.2
 cfg_data[15:0]        in     entry value
 ====================  =====  =====================================================
@@ -398,9 +400,10 @@ cfg_data[15:0]        in     entry value
 The top sends configuration entries one at a time, in order from entry 0 and
 only while the block is drained, so a partition writes an SRAM word when the
 last entry of that word arrives and needs no checks of its own. Entries may
-come in consecutive cycles. The top sends none until two cycles after the
-partition's ``rst_n`` has risen, because the partition registers its reset at
-the port. Loads of
+come in consecutive cycles. A partition takes no entry, beat or
+credit until two cycles after its ``rst_n`` has risen, because it registers its
+reset at the port, and the top sends none before then. An entry with target 0,
+or with a target that the partition does not hold, writes nothing. Loads of
 different memories may interleave, so each memory has its own staging
 register.
 
