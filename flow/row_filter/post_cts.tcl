@@ -1,6 +1,116 @@
 # ============================================================================
-# post_cts.tcl : constraints again and repair after the top's tree
+# post_cts.tcl : output gates, constraints and repair after the tree
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Output register clock gates
+# ----------------------------------------------------------------------------
+
+# out_ready reaches the enables of the output stage's clock gates in its
+# arrival cycle (the output register's, the count's, the valid flag's and
+# the FIFO read side's). The tree builder drives each gate's registers through
+# buffers of their own, which clocks the gate that much ahead of them and
+# takes the time from the enable's setup. Each of these gates therefore
+# drives its registers directly, as a stronger SLVT gate placed at their
+# centre.
+set output_gate_cell ICGx4_ASAP7_75t_SL
+
+set block [ord::get_db_block]
+set output_gate_master [[ord::get_db] findMaster $output_gate_cell]
+set output_gates [lmap gate [get_cells {u_output.g_sample*.u_gate.u_icg u_output.u_count_gate.u_icg
+                                        u_output.u_valid_gate.u_icg u_output_fifo.u_read_gate.u_icg}] {
+    $block findInst [get_full_name $gate]
+}]
+
+# One tap for every gate: the tree builder spreads them over several leaf
+# buffers, and one that taps early clocks its registers up to 60 ps before
+# the mean. The leaf net that feeds the most gates takes them all, and
+# buffers left without a load are removed.
+set taps {}
+foreach gate $output_gates {
+    dict incr taps [[[$gate findITerm CLK] getNet] getName]
+}
+set tap [lindex [lsort -stride 2 -index 1 -integer -decreasing $taps] 0]
+set tap_net [$block findNet $tap]
+foreach gate $output_gates {
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    if {$old_net eq $tap_net} {
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+    if {[llength [$old_net getITerms]] == 1} {
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+    }
+}
+puts "post_cts: output gates tapped from $tap"
+
+foreach gate $output_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+
+    set buffered 1
+    while {$buffered} {
+        set buffered 0
+        foreach load [$gated getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $gate || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set branch [[$inst findITerm Y] getNet]
+            foreach sink [$branch getITerms] {
+                if {[$sink getIoType] eq "INPUT"} {
+                    $sink disconnect
+                    $sink connect $gated
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $branch
+            set buffered 1
+        }
+    }
+
+    set x 0
+    set y 0
+    set sinks 0
+    foreach load [$gated getITerms] {
+        if {[$load getInst] eq $gate} {
+            continue
+        }
+        lassign [[$load getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr sinks
+    }
+    $gate swapMaster $output_gate_master
+    $gate setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    puts "post_cts: [$gate getName] drives $sinks registers directly"
+}
+
+# Without their buffers the gated registers are clocked 35 to 45 ps before
+# the mean, beyond the port registers' offset limit. One buffer ahead of the
+# gates' clock pins takes them back to the mean, and gives the enables as
+# much more time.
+set output_gate_delay BUFx4_ASAP7_75t_L
+
+set x 0.0
+set y 0.0
+foreach gate $output_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set x [expr {$x + $gate_x}]
+    set y [expr {$y + $gate_y}]
+}
+set micron [$block getDbUnitsPerMicron]
+set location [list [expr {$x / [llength $output_gates] / $micron}] [expr {$y / [llength $output_gates] / $micron}]]
+set clock_pins [lmap gate $output_gates { get_pins [$gate getName]/CLK }]
+insert_buffer -buffer_cell $output_gate_delay -load_pins $clock_pins -location $location \
+    -buffer_name output_gate_delay -net_name output_gate_clock
+
+# ----------------------------------------------------------------------------
+# Constraints and repair
+# ----------------------------------------------------------------------------
 
 # The port budgets count from the mean clock arrival at the registers,
 # which is known only now, so the constraints are read again before timing
