@@ -1,0 +1,157 @@
+=====================================================
+Run 29 to 31: row_filter, clock gates behind out_ready
+=====================================================
+
+Run 23 left one failing path on the routed top: out_ready into the enables
+of the output register's clock gates, -12.0 ps at the base budget of 55%
+and -78.7 ps at the ECO revision's 65%. The tree builder had put each gate
+on a leaf buffer of its own and driven its 24 registers through a further
+buffer, so the gate was clocked one buffer and one gate delay ahead of the
+registers that the port budget counts from. The three runs below change
+only the step after the tree (``flow/row_filter/post_cts.tcl``). They start
+from run 23's placement on the same routed partition views, and each was
+judged after the tree. Run 31 was also taken through routing, the final
+database and the flat clock check.
+
+1. Before
+=========
+
+The path at the clock tree of run 23, at 55%, is shown below.
+
+::
+
+  Startpoint: out_ready (input port clocked by clk)
+  Endpoint: u_output.g_sample[3].u_gate.u_icg (rising clock gating-check end-point clocked by clk)
+     10   21.0   26.4   31.9  504.3 ^ clkbuf_leaf_7_clk/Y (BUFx16f_ASAP7_75t_L)
+                27.8    3.4  507.8 ^ u_output_fifo.g_entry[7].u_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+                                    ... three buffers behind the FIFO entry's gate
+                48.1   13.3  671.2 ^ u_output_fifo.g_entry[7].data[11]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                      366.7 1037.8 ^ input external delay
+     1    0.5   10.8   16.2 1086.1 ^ remap4060/Y (AO21x1_ASAP7_75t_SL)
+     2    4.7   22.9   32.0 1144.8 ^ clkbuf_leaf_16_clk/Y (BUFx4_ASAP7_75t_L)
+                23.0    0.8 1145.5 ^ u_output.g_sample[3].u_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+                      -61.4 1064.1   library setup time
+                             -22.0   slack (VIOLATED)
+
+The gate's clock pin is reached through ``clkbuf_leaf_16_clk`` at
+478.8 ps (early), while the gate's registers are reached through
+``clkbuf_0__04580_`` (BUFx24) about 70 ps later. The other seven output
+gates sat on three more leaf buffers, at late arrivals from 547 to 591 ps.
+
+2. Attempts
+===========
+
+Run 29 took the eight output register gates alone. The buffers between
+each gate and its registers were removed, the gate was resized to
+ICGx4 in SLVT (its enable setup is 48 ps against 61 ps for ICGx1 in RVT)
+and placed at the centre of its 24 registers. The ready path gained 19 ps,
+but ``g_sample[3]`` kept its early leaf buffer, so its registers were
+clocked 62.9 ps before the mean, well beyond the 30 ps allowed at port
+registers.
+
+Run 30 also moved the eight gates' clock pins onto one leaf net, the one
+that already fed most of them (``clknet_leaf_17_clk``), and removed the
+leaf buffers that this left without a load. The register spread fell to
+61.8 ps, but the gated registers were still 35 to 40 ps early, because the
+buffer that the tree builder had put behind each gate was gone. The three
+other gates behind out_ready (``u_output.u_count_gate``,
+``u_output.u_valid_gate`` and ``u_output_fifo.u_read_gate``) kept their own
+buffered branches and were then the next to fail.
+
+Run 31 applies the same to all eleven gates behind out_ready and adds one
+BUFx4 (``output_gate_delay*``) ahead of their clock pins, at the centre of
+the gates. That buffer delays the gates and, with them, their registers by
+about 30 ps, which takes the registers back to the mean and gives the
+enables as much more time. Hold stayed clean, at 11.9 ps at the fast
+corner after routing. A trunk to the partition pins and a clock wire model
+on M5 and M6 were not tried, so the clock path ahead of the gates is still
+about 480 ps long.
+
+3. After
+========
+
+The path of run 31 after routing, at 65%, is shown below.
+
+::
+
+  Startpoint: out_ready (input port clocked by clk)
+  Endpoint: u_output.g_sample[3].u_gate.u_icg (rising clock gating-check end-point clocked by clk)
+         35.0    7.9  617.4 ^ u_output_fifo.g_entry[7].data[11]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+               433.3 1050.8 ^ input external delay
+   7.5   18.1   23.1 1081.8 ^ input136/Y (BUFx6f_ASAP7_75t_SL)
+   3.1   22.2   27.1 1108.8 ^ remap4235/Y (OA21x2_ASAP7_75t_SL)
+         22.3    0.8 1109.6 ^ u_output.g_sample[3].u_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL)
+   2.3   15.6   29.8 1095.3 ^ clkbuf_leaf_17_clk/Y (BUFx4_ASAP7_75t_L)
+  20.8   70.6   51.3 1146.6 ^ output_gate_delay3954/Y (BUFx4_ASAP7_75t_L)
+         70.7    1.0 1147.6 ^ u_output.g_sample[3].u_gate.u_icg/CLK (ICGx4_ASAP7_75t_SL)
+               -20.0 1127.6   clock uncertainty
+               -47.9 1079.7   library setup time
+                      -29.9   slack (VIOLATED)
+
+At 55% the same path has +36.7 ps. The table gives each run after the tree
+(slow corner for setup, fast corner for hold), and run 31 after routing. The
+WNS and TNS are those of every path at 55%. Port offset is the largest
+distance of a port register's clock from the mean, and spread is that of
+the top's registers, both at the slow corner.
+
+=======================  =========  =========  =========  =========  =========  =========
+Figure                   23, tree   29, tree   30, tree   31, tree   23, route  31, route
+=======================  =========  =========  =========  =========  =========  =========
+out_ready at 55%         -22.0      -2.6       +4.6       +27.3      -12.0      +36.7
+out_ready at 65%         -88.7      -69.3      -62.0      -39.4      -78.7      -29.9
+out_* at 55%             +64.0      +83.0      +81.5      +72.7      +87.5      +80.3
+out_* at 65%             -2.7       +16.3      +14.8      +6.0       +20.8      +13.6
+Setup WNS at 55%         -37.1      -37.2      -44.3      -48.4      -12.0      +6.6
+Setup TNS at 55%         -260.2     -185.7     -220.7     -235.1     -54.8      0
+Hold WNS                 +14.2      +9.7       +8.3       +13.2      +12.9      +11.9
+Port offset              25.5       62.9       39.7       18.7       25.5       21.4
+Register spread          47.3       86.5       61.8       41.8                  43.9
+Clock slew, typical      52.6       52.1       47.9       52.2       36.6       37.9
+Top cells                10,600     10,523     10,575     10,531     13,219     12,744
+=======================  =========  =========  =========  =========  =========  =========
+
+The failing paths at 55% after the tree (runs 29 to 31) are in_valid into
+the ingest clock gates, as in run 23, and the repair at global route
+clears them. Run 31 routed with no router violation. Its global route
+leaves 215 gcell edges over the router's derated capacity (192 in run 23),
+all with free tracks. The cell area is 1,981 um2 at 68% utilization.
+
+The flat check (``make row_filter-flat-clock``) passes, with the skew and
+insertion delay both lower than in run 23 (80.5 and 633.2 ps).
+
+::
+
+  level      flops early min  late min late mean  late max
+  top         2963     504.4     586.3     608.4     628.3
+  u_lane0     7650     514.0     592.1     600.9     611.5
+  u_rebin     9573     478.4     553.2     573.1     603.3
+  skew_ps           75.1  limit 120.0
+  insertion_ps     628.3  limit 650.0  at u_ingest_stage1.g_group[0].group_data[4]$_SDFF_PP0_/CLK
+
+4. What remains
+===============
+
+The base revision now meets every budget after routing. The ready path
+misses the ECO revision's 65% by 29.9 ps (``g_sample[3]``, with all
+eleven gates between -29.9 and -25.2 ps). Its time goes as follows: the
+enable takes 58.8 ps from the port, its setup 47.9 ps and the uncertainty
+20 ps. The gate's clock comes about 45 ps ahead of its registers, which is
+the gate's own delay, and the early and late derates on the 455 ps of
+clock path that the gate shares with the reference register cost about
+45 ps more, since an input path gets no credit for it. The output data side
+has only 13.6 ps at 65%, so the gates' registers can't be clocked later
+to make up the rest. The ECO may not change the clock tree, so the
+remaining time must come from the ECO's data side or from a shorter top
+tree in the base (a trunk to the partition pins, or clock buffers sized
+on an M5 wire model).
+
+The reference register of the port budget is chosen as the one nearest
+the mean at both corners together, and it lies about 20 ps above the slow
+corner's mean in these reports. Sign-off times each corner in a session of
+its own, so its figure for the ready path may differ by up to that much.
+
+Not checked: sign-off timing of run 31, the clock slew at the gates'
+clock pins at the typical corner (70.7 ps at the slow corner, where the
+flow's slew report covers registers alone), the equivalence check and the
+scan shift on run 31's netlist with the resized gates, DRC and LVS of the
+merged GDS.
