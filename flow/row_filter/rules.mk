@@ -33,7 +33,7 @@ TOP_LAYOUT_VARIABLES = PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) OUTPUT_PINS_EDGE=
 .PHONY: row_filter row_filter-synth row_filter-floorplan row_filter-place row_filter-reports \
 	row_filter-cts row_filter-grt row_filter-route row_filter-final row_filter-check row_filter-picture \
 	row_filter-clean
-row_filter:           row_filter-place row_filter-reports
+row_filter:           row_filter-final row_filter-reports
 row_filter-synth:     $(TOP_DIR)/1_synth.v
 row_filter-floorplan: $(TOP_DIR)/2_floorplan.def
 row_filter-place:     $(TOP_DIR)/3_place.def
