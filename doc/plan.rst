@@ -10,8 +10,8 @@ resamples each view onto filtering lines tangent to the helix, ramp-filters
 the lines and maps them back onto detector rows for the backprojector. A view
 has 256 rows of 1,024 channels. The chip carries two instances, and each
 filters alternate views. The block is built in ASAP7 for a core clock of
-1.5 GHz (period 666.667 ps), with 101 SRAM macros and about 330,000 placed
-cells. Its ports, registers and bit-exact function are defined in the
+1.5 GHz (period 666.667 ps), with 101 SRAM macros and 293,787 placed cells
+(run 20). Its ports, registers and bit-exact function are defined in the
 interface specification, which this plan follows.
 
 Data passes through the block in four steps.
@@ -44,16 +44,15 @@ unloader that perform the first forward and the last inverse stage.
 ----------
 
 The design has three levels, named as the sign-off limits name them. The
-cell counts are the estimates of the requirements and will be replaced by the
-first synthesis.
+table lists the units of each level.
 
-============  ==================  ============  ===========================================================
-Level         Instances           Cells         Units
-============  ==================  ============  ===========================================================
-row_filter    top                 20,000 own    ingest and output stages, configuration block and register-port crossing, reset synchronizers, configuration pipeline
-rebin         u_rebin             50,000        ingest buffer, row-bank writer, forward interpolator, pair dispatcher, line writer, filtered-line window, inverse interpolator, offset-table arbiter
-filter_lane   u_lane0 to u_lane3  65,000 each   pair loader, address generator, read and write crossbars, butterflies, block-exponent tracker, kernel pass, unloader
-============  ==================  ============  ===========================================================
+============  ==================  ===========================================================
+Level         Instances           Units
+============  ==================  ===========================================================
+row_filter    top                 ingest and output stages, configuration block and register-port crossing, reset synchronizers, configuration pipeline
+rebin         u_rebin             ingest buffer, row-bank writer, forward interpolator, pair dispatcher, line writer, filtered-line window, inverse interpolator, offset-table arbiter
+filter_lane   u_lane0 to u_lane3  pair loader, address generator, read and write crossbars, butterflies, block-exponent tracker, kernel pass, unloader
+============  ==================  ===========================================================
 
 The rebin and the filter lane are hardened partitions, and u_lane2 and
 u_lane3 are mirrored copies of the lane's abstract. SRAMs, clock gates and
@@ -63,6 +62,23 @@ The lane has the sizing parameter ``BUTTERFLIES``, which the requirements
 accept from 2 to 4. The lane is built with 4. At 2 every pass issues 512
 cycles and a pair takes about 11,984 cycles, far beyond the limit of 6,700,
 so only 4 meets the throughput targets.
+
+The cells of each level are given below against the estimates of the
+requirements. Placed counts leave out taps, fillers and decaps.
+
+============  ===========  ============  ===========  ==============================
+Level         Estimate     Synthesized   Placed       Run
+============  ===========  ============  ===========  ==============================
+row_filter    20,000 own   6,577         12,744       12 to 16 (synthesis), 31
+rebin         50,000       not recorded  54,773       27
+filter_lane   65,000 each  47,010        56,376 each  28 (placed at sign-off)
+============  ===========  ============  ===========  ==============================
+
+The whole block holds 293,787 placed cells (run 20, which counted four lanes,
+the rebin at 55,064 and the top at 13,219 on the layouts of that time),
+against the estimate of about 330,000. The block is smaller than estimated
+even with ``BUTTERFLIES`` at its largest value, and no logic was added to
+reach the estimate.
 
 2.2 Memories
 ------------
@@ -107,17 +123,21 @@ Unloader (inverse stage 10)   256           9        265
 Pair                          5,889         207      6,096
 ============================  ============  =======  =======
 
-A pair takes 6,096 cycles against the limit of 6,700, a margin of 604 cycles
-(9%). With the planned 8-cycle pipeline it takes 6,073. PAIRTIME, as the
+The budget gives 6,096 cycles against the limit of 6,700, a margin of 604
+cycles (9%), and 6,073 with the planned 8-cycle pipeline. PAIRTIME, as the
 interface specification defines it in section 3.1, adds the boundary
-registers on both sides of the lane, about 4 cycles.
+registers on both sides of the lane. The lane bench measures a pair at
+6,097 cycles (run 28), and the workload phase of the top bench reads
+PAIRTIME at 6,098, a margin of 602 cycles.
 
 The budget assumes that pair beats come without gaps and that the lane can
 unload at once. The forward interpolator has priority over the ingest writer
 and the output side (sections 5.1 and 5.4), so it never leaves a gap. The output
 drains the window faster than the lanes fill it (two rows, 512 cycles at the
-peak rate, for each pair, while a pair arrives about every 1,525 cycles), so
-at full rate a lane never waits for ``result_ready``.
+peak rate, for each pair, while a pair arrives about every 1,525 cycles). At
+the start of a view the first pairs could still come closer together than
+the window frees its macros, which the dispatch spacing of section 5.2
+prevents.
 
 3.2 View
 --------
@@ -149,13 +169,17 @@ more. After the last pair, the rows that need line 254 or 255 are still to
 be sent, about (2 - nmin) x 256 cycles. Fill and drain are therefore about
 (11 + spread) x 256 cycles, where the spread is nmax - nmin.
 
-=====================================  ======================  ========================
-Case                                   Fill and drain          View
-=====================================  ======================  ========================
-Single view, spread 0                  2,850 to 3,610          198,100 to 198,900
-Single view, spread 5                  4,130 to 4,890          199,400 to 200,200
-Second of two back-to-back views       see below               about 213,800
-=====================================  ======================  ========================
+The table gives the planned counts and the one measured so far, that of the
+first of the two back-to-back views of the top bench's workload phase, which
+runs at spread 5.
+
+=====================================  ======================  ========================  ============
+Case                                   Fill and drain          View (planned)            Measured
+=====================================  ======================  ========================  ============
+Single view, spread 0                  2,850 to 3,610          198,100 to 198,900        none
+Single view, spread 5                  4,130 to 4,890          199,400 to 200,200        201,804
+Second of two back-to-back views       see below               about 213,800             none
+=====================================  ======================  ========================  ============
 
 In a continuous stream the row banks run up to 16 rows ahead of the oldest
 row still to be read. With offsets near zero, the first beat of the next view
@@ -168,15 +192,16 @@ ends of this count alike and cancels out. The margin to 215,000 cycles is
 under 1%, and every cycle added to a lane period adds about 35 cycles to the
 count, so the handshake between pairs must stay at the planned 6 cycles.
 
-The bench prints two figures from its sustained workload run, and the limits
-hold both.
+The top bench prints two figures from its workload phase, and the limits
+hold both. The bench prints no count for the second view, so the
+back-to-back estimate is not yet checked by a run.
 
-============================  ==================================================================
-Figure                        Meaning
-============================  ==================================================================
-``FIGURE pair_cycles N``      PAIRTIME at the end of the run, the longest pair on any lane
-``FIGURE view_cycles N``      cycles from the first ingest beat of a view to its last output beat
-============================  ==================================================================
+============================  =========================================================================  ========
+Figure                        Meaning                                                                    Measured
+============================  =========================================================================  ========
+``FIGURE pair_cycles N``      PAIRTIME at the end of the workload phase, the longest pair on any lane    6,098
+``FIGURE view_cycles N``      cycles from the first ingest beat to the last output beat, first view      201,804
+============================  =========================================================================  ========
 
 4. Filter lane
 ==============
@@ -324,12 +349,21 @@ row index to 0 to 255 within its view.
   is the next pair to be forwarded.
 - Pair k goes to lane k mod 4 once that lane is idle and all results of its
   previous pair have arrived.
+- Two pairs are dispatched at least 1,088 cycles apart.
 
 Both ends of the clamp matter. Without the lower end a table of large
 negative offsets would forward pair 0 before row 0 of its view is written,
 and without the upper end a table of large positive offsets would let the
 next view overwrite row 255 while pairs still read it. At spread 5 the next
 four pairs read at most 14 rows, so the 16 rows of the banks hold all of them.
+
+The spacing rule was added in the RTL. At spread 5 the line window takes the
+results of a pair only once the previous pair is collected and two more rows
+are sent, about 1,040 cycles with a forward pass between them. The first four
+pairs of a view would otherwise leave close together, and their lanes would
+wait on ``result_ready`` until the pair time passed 6,700 cycles. At the
+lanes' own rate of one pair every 1,525 cycles the spacing never holds a
+dispatch.
 
 5.3 Line window
 ---------------
@@ -464,33 +498,37 @@ placement, balanced within each level.
 8.1 Area and outline
 --------------------
 
-The areas below are planned estimates from the macro footprints
-(16.72 x 42 um for a 256x64 and 16.72 x 84 um for a 256x128) and the
-estimated cells, taken at 0.14 um2 a cell on average (a quarter of the cells
-scan flops at 0.36 um2, the rest about 0.065 um2). Utilization counts all
-instances, macros included, over the core area. The figures will be replaced
-by the synthesized areas, from which the outline is recomputed.
+The outlines as built are given below (runs 04, 05 and 16). Starting
+utilization counts all instances, macros included, over the core area, with
+each scan flop at the area of its plain twin, as the outline was sized
+(run 11).
 
-=============  =========================  ===========  =========  ====  ===========  ==================
-Level          Macros                     Macro area   Cell area  Util  Core area    Core size
-=============  =========================  ===========  =========  ====  ===========  ==================
-filter_lane    19 x 256x64                13,343 um2   9,100 um2  62%   36,200 um2   190 x 190 um
-rebin          16 x 256x64, 9 x 256x128   23,876 um2   7,000 um2  60%   51,460 um2   about 130 x 396 um
-row_filter     none                       none         2,800 um2                     end regions, strip
-=============  =========================  ===========  =========  ====  ===========  ==================
+=============  =========================  ======================  ===========  ============
+Level          Macros                     Outline                 Utilization  Run
+=============  =========================  ======================  ===========  ============
+filter_lane    19 x 256x64                192.132 x 172.800 um    62.0%        04, 11
+rebin          16 x 256x64, 9 x 256x128   141.966 x 358.020 um    58.7%        05, 11
+row_filter     none                       743.040 x 371.520 um    68%          16
+=============  =========================  ======================  ===========  ============
 
-The lane is near-square, 190 um a side, and its standard cells fill about
-40% of the area that its macros leave, which leaves room for the crossbar
-wiring. The rebin is as tall as the two stacked lanes and the channel
-between them, and its width follows from its area.
+The lane's width is set by its four mirrored bank pairs with their 14.04 um
+channels, and its height by its synthesized area at 62% (run 03). It was first
+estimated as a square of about 190 um. The top's figure is its placed
+utilization, partitions included.
+
+The rebin is as tall as the two lanes and the channel between them. Its core
+can't be narrower than its memory columns with their tap channels
+(139.76 um), and that width already exceeds what its area needs at 60%, so
+it starts at 58.7%. Its 25 memories take three quarters of the core, and its
+logic stands in narrow strips between the columns (run 27).
 
 The outline follows from the lane stack and the 2:1 aspect, not from the
-total area. Each partition has a 1.08 um inset around its core, so a lane is
-about 192.4 um high and the stack with its channel about 397 um. The strip
-for the configuration block under the rebin adds at least 11 um, and the die
-edge margin 2 x 1.08 um, which makes the outline about 410 um high and
-820 um wide. This is close to the first estimate of 800 x 400 um. The
-instances fill about 36% of it, and each end region is about 140 um wide.
+total area. Each partition has a 1.08 um inset around its core, and the
+rebin over its strip of at least 11 um sets the height (run 09). The die is
+743.040 x 371.520 um, against the estimate of about 820 x 410 um, which
+assumed a lane 190 um high. The channels are 11.904 um between the lanes and
+11.964 and 11.982 um west and east of the rebin, the end regions 95.3 and
+95.4 um wide and the strip under the rebin 11.2 um high (run 16).
 
 8.2 Placement
 -------------
@@ -500,18 +538,18 @@ lanes u_lane0 (north) and u_lane1 (south), the rebin, lanes u_lane2 (north)
 and u_lane3 (south), and the east region with the output stage. The lanes
 and the rebin hang from the north edge of the core, and the configuration
 block sits in the strip under the rebin, beside the register-port and clock
-pins. The planned lower-left corners are given below for the outline of
-section 8.1.
+pins. The lower-left corners as placed are given below (run 09, kept through
+run 31).
 
-==========  =============  ===========  ============  ===========
-Instance    Cell           Position     Orientation   Size
-==========  =============  ===========  ============  ===========
-u_lane0     filter_lane    (141, 218)   R0            192 x 193
-u_lane1     filter_lane    (141, 13)    R0            192 x 193
-u_rebin     rebin          (345, 12)    R0            132 x 398
-u_lane2     filter_lane    (489, 218)   MY            192 x 193
-u_lane3     filter_lane    (489, 13)    MY            192 x 193
-==========  =============  ===========  ============  ===========
+==========  =============  ====================  ============  ======================
+Instance    Cell           Position (um)         Orientation   Size (um)
+==========  =============  ====================  ============  ======================
+u_lane0     filter_lane    (96.384, 197.568)     R0            192.132 x 172.800
+u_lane1     filter_lane    (96.384, 12.864)      R0            192.132 x 172.800
+u_rebin     rebin          (300.480, 12.288)     R0            141.966 x 358.020
+u_lane2     filter_lane    (454.428, 197.568)    MY            192.132 x 172.800
+u_lane3     filter_lane    (454.428, 12.864)     MY            192.132 x 172.800
+==========  =============  ====================  ============  ======================
 
 Every channel between partitions is 12 um wide or less. Three paths set the
 placement of the top's own logic.
@@ -568,8 +606,9 @@ right), whose pin edges face a shared channel and whose backs abut. With a
 channel of 14.04 um, wide enough for tap cells, a row needs
 4 x (2 x 16.72 + 14.04) = 190 um, which sets the least width of the lane. The kernel and both twiddle macros form a short row of the same kind at
 the west end of the band between the rows, away from the port edge. The
-butterflies, crossbars and address generator fill the band, about 106 um
-high, and the lane-bus pins are on the band's east edge, facing the rebin.
+butterflies, crossbars and address generator fill the band, about 87 um
+high in the built lane, and the lane-bus pins are on the band's east edge,
+facing the rebin.
 
 In the rebin, the row banks stand on the west side near the ingest entry and
 the filtered-line window on the east side near the output exit, each as
@@ -594,7 +633,9 @@ SRAM power is counted at 3 mW for each 256x64 and 5 mW for each 256x128,
 every macro taken as active. The first estimate for a lane is 150 mW, of
 which 57 mW is in its macros, so its logic draws about 1.43 uW a cell. The
 rebin and the top are scaled from that figure in the table below, which
-holds planned figures until the workload run gives the activity.
+holds planned figures. The lane's sign-off measured 168.9 mW with the
+activity of the workload phase (run 28). The rebin and the top have not yet
+been measured.
 
 ============  ===========  ==========  ===========  ==============
 Level         Macros       Logic       Total        Density
@@ -651,6 +692,13 @@ agree when ``X0 + X2 + W = 2a`` modulo the M7 pitch of 8.64 um. The lanes and
 the grid offset are placed to meet this, so that one lane sign-off holds for
 all four. Otherwise the lane is signed off in both frames.
 
+The lane's sign-off, fed at the 352 points a net where the top's M7 straps
+cross its M6 straps, measured a static drop of 9.9 mV (1.41%) against its
+share of 10.5 mV (run 28). The VDD points hold for all four lanes, and the
+mirrored lanes meet the VSS straps 64 nm away, which moves no feed point off
+its strap. The drop of the rebin and the top is not yet measured, and the
+figures of the table above remain planned.
+
 10. Timing
 ==========
 
@@ -691,6 +739,22 @@ and miss. The partition trees are built to the same target, and the top tree
 makes up their difference at the partition clock pins. The ``reg_clk`` tree
 lies in the top only.
 
+The figures as built are given below. The clock reaches the top's output
+clock gates after about 480 ps (run 31), where the plan gives the top tree
+240 ps to the partition pins, and the rebin's registers are clocked up to
+7 ps beyond the 300 ps planned for a partition tree (run 27). The flat
+insertion delay still meets its limit, with 21.7 ps to spare.
+
+=====================================  ===================  ======
+Figure                                 Value                Run
+=====================================  ===================  ======
+Lane latency at the registers, slow    261 ps               28
+Lane skew                              22.5 ps              28
+Rebin arrivals after the clock port    267 to 307 ps        27
+Flat core skew                         75.1 ps              31
+Flat insertion delay                   628.3 ps             31
+=====================================  ===================  ======
+
 10.3 Top ports
 --------------
 
@@ -718,6 +782,10 @@ setup. The output register therefore advances through clock-gate enables in
 place of about 200 multiplexer selects, SLVT cells are allowed on the ready
 cone, and the base flow reports the ``out_*`` paths against 65% from the
 first placement.
+
+On the routed top of run 31 the ready path has 36.7 ps to spare at 55% and
+misses 65% by 29.9 ps, and ``out_data`` has 80.3 ps at 55% and 13.6 ps at
+65%.
 
 10.4 Partition ports
 --------------------
@@ -795,7 +863,8 @@ exercised.
 
 Each partition has a short bench of its own, driven at its ports as the
 interface specification defines them in section 6, so that its gate-level
-runs stay short. Gate-level runs also start from random register contents.
+runs stay short. The lane bench runs pairs and resets, the rebin bench
+views and resets. Gate-level runs also start from random register contents.
 
 12.2 Scripts and sign-off
 -------------------------
