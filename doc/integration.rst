@@ -13,56 +13,61 @@ alternate views. The ports, registers and function are defined in the
 interface specification. These notes give what the chip team needs to place,
 connect, power and time the block.
 
-The main figures are listed below. Figures marked planned come from the
-implementation plan and will be replaced by the figures of the signed-off
-layout.
+The main figures are listed below. Measured figures name the run record
+that gave them, and figures marked planned come from the implementation plan.
 
-==========================  ==================================================
+==========================  ===========================================================
 Item                        Value
-==========================  ==================================================
-Outline                     about 820 x 410 um, 2:1 (planned)
+==========================  ===========================================================
+Outline                     743.040 x 371.520 um, 2:1 (run 16)
 Memories                    101 SRAM macros of the ASAP7 kit
-Cells                       about 330,000 placed (planned)
+Cells                       293,787 placed (run 20)
 Core clock                  ``clk``, 1.5 GHz
 Register clock              ``reg_clk``, 250 MHz, asynchronous to ``clk``
 Supply                      0.7 V typical, one domain (VDD, VSS)
 Power                       about 0.8 W, 1.13 A at 0.7 V (planned)
 Routing and supply layers   M1 to M7, supply pins on M7
 Signal pins                 458
-==========================  ==================================================
+==========================  ===========================================================
 
-Two revisions are delivered. They differ only in the output pins, their
-budget and up to 1,500 top-level cells added, resized or moved for them. The base revision has the output on the east
-edge. The ECO revision has it in the eastern third of the north edge, for a
-chip floorplan that places the backprojector to the north.
+Two revisions are planned. They differ only in the output pins, their budget
+and up to 1,500 top-level cells added, resized or moved for them. The base
+revision has the output on the east edge. The ECO revision has it in the
+eastern third of the north edge, for a chip floorplan that places the
+backprojector to the north. Only the base revision has been built so far.
 
 2. Hand-off views
 =================
 
-The Makefile builds the views of both revisions from a clean checkout with
-``make views``, into ``build/views/base/`` and ``build/views/eco/``. The
-target and the file names below are planned.
+``make`` builds every level from a clean checkout into a folder of its own,
+``build/<level>/``, with ``<level>`` one of ``filter_lane``, ``rebin`` and
+``row_filter``. The table lists the files that each level leaves there.
 
-============================  ====================================================================
-File                          Contents
-============================  ====================================================================
-``row_filter.gds``            layout, merged with the cell and macro layouts of the kit
-``row_filter.lef``            abstract with pins, obstructions on M1 to M7 and supply pins on M7
-``row_filter_ss.lib``         timing model at SS, 0.63 V, 100 C, for setup
-``row_filter_ff.lib``         timing model at FF, 0.77 V, 0 C, for hold
-``row_filter_tt.lib``         timing model at TT, 0.7 V, 25 C, for power
-``row_filter.v``              netlist of the top with the partitions and macros as instances
-``filter_lane.v``             netlist of the lane partition
-``rebin.v``                   netlist of the rebin partition
-``*.spef``                    extracted parasitics of each level, for flat timing at the chip
-``row_filter.sdc``            functional constraints of the block
-``row_filter_shift.sdc``      scan-shift constraints of the block
-============================  ====================================================================
+==========================  ============  ==============================================================
+File                        Levels        Contents
+==========================  ============  ==============================================================
+``6_final.gds``             all           layout, at the top merged with the partitions' layouts
+``6_final.def``             all           placed and routed design
+``6_final.v``               all           netlist after scan stitching, routing and repair
+``6_final.spef``            all           extracted parasitics
+``6_final.sdc``             all           constraints of the final stage
+``<level>.lef``             partitions    abstract with pins and obstructions, supply pins on M6
+``<level>_slow.lib``        partitions    timing model at SS, 0.63 V, 100 C, for setup
+``<level>_fast.lib``        partitions    timing model at FF, 0.77 V, 0 C, for hold
+``<level>_typical.lib``     partitions    timing model at the typical corner, for power
+``<level>.v``               partitions    copy of ``6_final.v``
+``<level>.spef``            partitions    copy of ``6_final.spef``
+==========================  ============  ==============================================================
+
+The top's netlist holds its own cells, with the four lanes and the rebin as
+instances. No target yet gathers the views of a revision in one folder, and
+the top's own abstract and timing models are not yet built. The ECO
+revision's pin plan is chosen with ``OUTPUT_PINS_EDGE=north``, which builds
+into the same folder.
 
 The SRAM macros of the kit have a typical-corner view only. Timing through
 them carries a 10% derate, and the arcs of the timing models that pass
-through them are estimates. The timing models give the port budgets of
-section 7 and the clock insertion delay of section 3.
+through them are estimates.
 
 3. Clocks and resets
 ====================
@@ -77,26 +82,27 @@ reg_clk     250 MHz      any phase against ``clk``, jitter as for ``clk``
 both        100 MHz      scan shift, with ``scan_en`` at 1
 ==========  ===========  ======================================================================
 
-The insertion delay of ``clk`` inside the block is planned at about 600 ps
-and limited to 650 ps at the slow corner, with at most 120 ps of skew. The
-chip balances its clock to the block's ``clk`` pin with the insertion delay
-given in the timing model.
+The insertion delay of ``clk`` inside the block, measured flat across the
+levels at the slow corner, is 628.3 ps with 75.1 ps of skew (run 31),
+against limits of 650 ps and 120 ps. The chip balances its clock to the
+block's ``clk`` pin with this insertion delay.
 
 Both resets are asynchronous inputs and are synchronized inside the block.
-Either may be asserted alone, at any time. The widths below are minimums
-from the interface specification, section 4.
+Either may be asserted alone, at any time, and the clock of each reset must
+run while the reset is low. The widths below are minimums from the
+interface specification, section 4.
 
-==============  ==========================  =====================================================
+==============  ==========================  ===========================================================
 Reset           Minimum width               Effect
-==============  ==========================  =====================================================
-``rst_n``       16 cycles of ``clk``        core logic reset, views in progress abandoned, memory valid bits cleared
-``reg_rst_n``   4 cycles of ``reg_clk``     register port reset, ``CTRL.hold`` back to 1
-==============  ==========================  =====================================================
+==============  ==========================  ===========================================================
+``rst_n``       16 cycles of ``clk``        views in progress abandoned, memory valid bits, ``spread_error``, ``load_error``, VIEWS and PAIRTIME cleared, CTRL kept
+``reg_rst_n``   4 cycles of ``reg_clk``     ``CTRL.hold`` back to 1, access in progress abandoned, core and memories kept
+==============  ==========================  ===========================================================
 
-The clock of each reset must run while the reset is low.
-
-While a domain is in reset, ``in_ready`` and ``out_valid`` (core) or
-``reg_ack`` (register port) are low. The other domain goes on working.
+The core domain is in reset from at most three rising edges of ``clk`` after
+``rst_n`` falls to at most three after it rises. While a domain is in reset,
+``in_ready`` and ``out_valid`` (core) or ``reg_ack`` (register port) are low.
+The other domain goes on working.
 
 4. Register port
 ================
@@ -104,7 +110,29 @@ While a domain is in reset, ``in_ready`` and ``out_valid`` (core) or
 The register port uses the four-phase handshake of the interface
 specification, section 2.4. The host holds ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable while ``reg_req`` is high, and starts the next access
-only after ``reg_ack`` has fallen.
+only after ``reg_ack`` has fallen. Its timing is closed for ``reg_clk`` up to
+250 MHz, and it works at any ratio of the two clocks.
+
+The registers are listed below. The interface specification, section 3,
+gives their bits.
+
+=============  ========  ======  ==================================================
+Address        Name      Access  Contents
+=============  ========  ======  ==================================================
+0x0000         ID        RO      0x53524601
+0x0001         CTRL      RW      bit 0 ``hold``, reset value 1
+0x0002         STATUS    RO/W1C  ``drained``, three valid bits, ``spread_error``, ``load_error``
+0x0003         VIEWS     RO      views fully sent since core reset
+0x0004         PAIRTIME  RO      longest pair time in ``clk`` cycles since core reset
+0x1000-0x11FF  OFFSET    WO      channel-offset table
+0x2000-0x2200  KERNEL    WO      ramp kernel
+0x3000-0x3100  TWIDDLE   WO      quarter-wave table
+=============  ========  ======  ==================================================
+
+PAIRTIME includes the lane's boundary registers and any wait of a finished
+pair for room in the window, so with a slow output stream it can exceed the
+lane's own time. The workload run of the top bench reads 6,098 at full rate,
+against the limit of 6,700.
 
 4.1 Start
 ---------
@@ -112,12 +140,14 @@ only after ``reg_ack`` has fallen.
 After both resets ``CTRL.hold`` is 1 and no memory is valid. The host brings
 the block up as follows.
 
-1. Load the channel-offset table, registers 0x1000 to 0x11FF in order
+1. Read STATUS until bit 0 (``drained``) is set, which shows that the core
+   domain is out of reset. A load before then is dropped.
+2. Load the channel-offset table, registers 0x1000 to 0x11FF in order
    (512 writes).
-2. Load the kernel, registers 0x2000 to 0x2200 in order (513 writes).
-3. Load the twiddle table, registers 0x3000 to 0x3100 in order (257 writes).
-4. Read STATUS and check that bits 1 to 3 are set and bits 4 and 5 are clear.
-5. Write 0 to CTRL, which clears ``hold``.
+3. Load the kernel, registers 0x2000 to 0x2200 in order (513 writes).
+4. Load the twiddle table, registers 0x3000 to 0x3100 in order (257 writes).
+5. Read STATUS and check that bits 1 to 3 are set and bits 4 and 5 are clear.
+6. Write 0 to CTRL, which clears ``hold``.
 
 The block then accepts ingest beats. A table whose offset spread exceeds 5
 rows sets ``spread_error`` and is not used, and the block waits at the view
@@ -135,64 +165,84 @@ Tables may change only while the block is drained.
 4. Check STATUS as in section 4.1 and write 0 to CTRL.
 
 A memory write at any other time is dropped and sets ``load_error``, which
-the host clears by writing 1 to STATUS bit 5.
+the host clears by writing 1 to STATUS bit 5. A write dropped only because
+the block was not drained does not end a load in progress.
 
 4.3 After a reset
 -----------------
 
-A core reset clears the valid bits of all three memories but leaves
-``CTRL.hold`` as it was. If ``hold`` is 0, the host must write 1 to CTRL
-first, because loads are taken only while the block is drained. It then
-loads all three memories and clears ``hold`` again. The block starts no view
-until all three are loaded.
+A core reset leaves ``CTRL.hold`` as it was. An access to STATUS, VIEWS,
+PAIRTIME or a memory window that the core domain served before its reset
+took effect completes with its normal result. One that arrives while the
+core domain is in reset, or before the core domain has seen ``reg_req`` low
+after its reset, completes with read data 0, and a write is dropped. An
+access whose ``reg_req`` rises within two ``reg_clk`` cycles after ``rst_n``
+rises may end either way. The host recovers as at power-up: it writes 1 to
+CTRL if ``hold`` was 0, waits for ``drained``, loads all three memories and
+clears ``hold``. The block starts no view until all three are loaded.
 
 A register-port reset sets ``hold`` to 1 and leaves the core and its
-memories as they were. The view in progress finishes. If a load was running,
-the host restarts it from the first register of its window, because whether
-the write that met the reset was performed is not defined.
+memories as they were. The view in progress finishes. An access in progress
+is abandoned, and a write that it carried has been performed at most once.
+The host lowers ``reg_req`` and may start a new access in the first
+``reg_clk`` cycle after ``reg_rst_n`` rises. An access whose ``reg_req``
+stays high through the reset is not acknowledged until ``reg_req`` has been
+low. If a load was running, the host restarts it from the first register of
+its window.
 
 5. Floorplan and pins
 =====================
 
-The outline is a 2:1 rectangle, planned at about 820 x 410 um. The block
-routes on M1 to M7, so M8 and M9 above it stay free for the chip. The
-projection-memory DMA is expected against the west edge, the register host to
-the south, and the backprojector to the east in the base revision or to the
-north in the ECO revision.
+The outline is 743.040 x 371.520 um (2:1), with the die corner at the origin
+(run 16). The block routes on M1 to M7, so M8 and M9 above it stay free for
+the chip. The projection-memory DMA is expected against the west edge, the
+register host to the south, and the backprojector to the east in the base
+revision or to the north in the ECO revision.
 
-Pins are placed in three groups. The table gives their edges in both
-revisions.
+Pins are placed in three groups. The table gives them as the floorplan
+places them, in the block's own frame.
 
-========  ====  =======================================================  ========================  ========================
-Group     Pins  Ports                                                    Base revision             ECO revision
-========  ====  =======================================================  ========================  ========================
-Ingest    130   in_valid, in_ready, in_data[127:0]                       west, M4, centre          west, M4, centre
-Output    194   out_ready, out_valid, out_data[191:0]                    east, M4, north end       north, M5, east end
-South     134   reg_*, clk, reg_clk, rst_n, reg_rst_n, scan_en, scan_*   south, M5, centre         south, M5, centre
-========  ====  =======================================================  ========================  ========================
+===============  ====  ======  ======  ========  ===========================================================
+Group            Pins  Edge    Layer   Pitch     Placement
+===============  ====  ======  ======  ========  ===========================================================
+Ingest           130   west    M4      0.192 um  centred at y = 191.616 um, on the channel between lanes 0 and 1
+Output (base)    194   east    M4      0.192 um  from y = 369.504 um southward, about 2 um from the corner
+Output (ECO)     194   north   M5      0.192 um  from about 2 um west of the corner westward
+South            134   south   M5      0.576 um  centred at x = 371.472 um, under the rebin
+===============  ====  ======  ======  ========  ===========================================================
 
-The ingest and output groups use a pitch of 0.192 um and the south group
-0.576 um. In both revisions ``out_ready`` and ``out_valid`` are the pins
-nearest to the north-east corner, about 2 um from it. The chip should route
-``out_ready`` to that corner with as little wire as it can, because the block
-advances its output register in the cycle in which ``out_ready`` arrives.
+The ingest group runs ``in_valid``, ``in_ready``, then ``in_data`` from north
+to south. The output group starts at the north-east corner with
+``out_ready`` and ``out_valid``, then ``out_data``. The south group runs from
+west to east as ``scan_in``, ``scan_en``, ``reg_rst_n``, ``reg_clk``,
+``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr``, ``reg_wdata``,
+``reg_rdata``, ``clk``, ``rst_n`` and ``scan_out``.
+
+The chip should route ``out_ready`` to the north-east corner with as little
+wire as it can, because the block advances its output register in the cycle
+in which ``out_ready`` arrives. The ECO revision's pin plan passed the
+floorplan check (run 11) but has not yet been built.
 
 6. Power
 ========
 
-The supply pins VDD and VSS are the block's M7 straps, planned at 0.544 um
-wide, with each net every 8.64 um. The chip connects them from M8 straps that
+The supply pins VDD and VSS are the block's M7 straps, 0.544 um wide, with
+each net every 8.64 um (run 09). The chip connects them from M8 straps that
 cross them, with a via at every crossing.
 
 The block's static IR-drop budget of 3% a rail starts at these crossings and
-is planned for M8 straps every 40 um a net. The top grid of the block is
-signed off fed only at those points, and each partition only where the top's
-M7 straps cross its M6 straps. A chip grid with its M8 straps farther apart
-than 40 um adds drop that the block's sign-off does not cover. The drop of
-the chip's own grid down to the crossings is the chip's.
+assumes M8 straps every 40 um a net, at which the top's M7 straps drop
+7.82 mV by calculation against 8.4 mV (run 09). The top grid is signed off
+fed only at those points, and each partition only where the top's M7 straps
+cross its M6 straps. A chip grid with its M8 straps farther apart than 40 um
+adds drop that the block's sign-off does not cover. The drop of the chip's
+own grid down to the crossings is the chip's.
 
-The grid is sized for 4.3 W/mm2 anywhere in the block, which is the density
-of a memory macro. The planned current is about 1.13 A at 0.7 V.
+Signed off in this way, a lane drops 9.9 mV (1.41%) against its share of
+10.5 mV and draws 168.9 mW in the workload (run 28). The rebin and the top
+are not yet signed off, and the block's current of about 1.13 A at 0.7 V is
+planned. The grid is sized for 4.3 W/mm2 anywhere in the block, which is the
+density of a memory macro.
 
 7. Timing at the ports
 ======================
@@ -218,6 +268,11 @@ The inside column is what remains after the setup uncertainty of 20 ps. In
 shift mode the scan ports keep 40% of the 10 ns period. The register port
 runs on ``reg_clk`` only, and the host needs no relation to ``clk``.
 
+On the routed base layout, ``out_ready`` has 36.7 ps and ``out_data``
+80.3 ps to spare at 55% (run 31). Timed at the ECO revision's 65% on the same
+layout, ``out_data`` has 13.6 ps and ``out_ready`` misses by 29.9 ps, so the
+ECO revision's budget is not yet met.
+
 8. What the chip provides
 =========================
 
@@ -230,9 +285,10 @@ specification.
 - ``scan_en`` and ``scan_in`` held at 0 in functional operation, and the 23
   chains connected to the chip's test access, chains 0 to 21 on ``clk`` and
   chain 22 on ``reg_clk``.
-- ``in_valid`` that does not depend on ``in_ready``. ``out_ready`` may be held
-  high or toggled in any pattern.
-- A register host that follows the handshake and the sequences of section 4.
+- ``in_valid`` that does not depend on ``in_ready``. It may fall without a
+  transfer. ``out_ready`` may be held high or toggled in any pattern.
+- A register host that follows the handshake and the sequences of section 4,
+  and waits for ``STATUS.drained`` before its first load.
 - M8 straps crossing the block's M7 supply straps at 40 um a net or closer,
   with vias at every crossing, and no chip routing on M7 or below over the
   block.
