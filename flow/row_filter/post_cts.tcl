@@ -92,8 +92,9 @@ foreach gate $output_gates {
 # Without their buffers the gated registers are clocked 35 to 45 ps before
 # the mean, beyond the port registers' offset limit. One buffer ahead of the
 # gates' clock pins takes them back to the mean, and gives the enables as
-# much more time.
-set output_gate_delay BUFx4_ASAP7_75t_L
+# much more time. A BUFx4 there left 65 ps of slew at the typical corner on
+# the eleven clock pins, over the limit of 60 ps.
+set output_gate_delay BUFx5_ASAP7_75t_L
 
 set x 0.0
 set y 0.0
