@@ -1,5 +1,5 @@
 =====================================================
-Run 29 to 31: row_filter, clock gates behind out_ready
+Run 29 to 32: row_filter, clock gates behind out_ready
 =====================================================
 
 Run 23 left one failing path on the routed top: out_ready into the enables
@@ -10,8 +10,8 @@ buffer, so the gate was clocked one buffer and one gate delay ahead of the
 registers that the port budget counts from. The three runs below change
 only the step after the tree (``flow/row_filter/post_cts.tcl``). They start
 from run 23's placement on the same routed partition views, and each was
-judged after the tree. Run 31 was also taken through routing, the final
-database and the flat clock check.
+judged after the tree. Runs 31 and 32 were also taken through routing, the
+final database and the flat clock check.
 
 1. Before
 =========
@@ -67,10 +67,21 @@ corner after routing. A trunk to the partition pins and a clock wire model
 on M5 and M6 were not tried, so the clock path ahead of the gates is still
 about 480 ps long.
 
+The BUFx4 of run 31 left 65.0 ps of slew at the typical corner on the
+gates' clock pins after routing, over the limit of 60 ps. The flow's slew
+report covers registers alone, so this was found only by a separate
+report. A BUFx6f with a BUFx2 ahead of it held the slew to 45 ps but gave
+less delay and left 0.5 ps of hold after the tree, and was dropped. Run 32
+uses a BUFx5, which leaves 54.1 ps of slew after routing. It delays the
+registers about 10 ps less than the BUFx4, so ``u_output.out_valid_q``
+comes 30.2 ps before the mean, against 21.4 ps in run 31. That is within
+5% of the period (33.3 ps) and just over 30 ps.
+
 3. After
 ========
 
-The path of run 31 after routing, at 65%, is shown below.
+The path of run 31 after routing, at 65%, is shown below. Run 32's worst
+path is that of ``g_sample[7]``, at -30.9 ps, with the same make-up.
 
 ::
 
@@ -89,58 +100,64 @@ The path of run 31 after routing, at 65%, is shown below.
                       -29.9   slack (VIOLATED)
 
 At 55% the same path has +36.7 ps. The table gives each run after the tree
-(slow corner for setup, fast corner for hold), and run 31 after routing. The
+(slow corner for setup, fast corner for hold), and runs 31 and 32 after
+routing. The
 WNS and TNS are those of every path at 55%. Port offset is the largest
 distance of a port register's clock from the mean, and spread is that of
 the top's registers, both at the slow corner.
 
-=======================  =========  =========  =========  =========  =========  =========
-Figure                   23, tree   29, tree   30, tree   31, tree   23, route  31, route
-=======================  =========  =========  =========  =========  =========  =========
-out_ready at 55%         -22.0      -2.6       +4.6       +27.3      -12.0      +36.7
-out_ready at 65%         -88.7      -69.3      -62.0      -39.4      -78.7      -29.9
-out_* at 55%             +64.0      +83.0      +81.5      +72.7      +87.5      +80.3
-out_* at 65%             -2.7       +16.3      +14.8      +6.0       +20.8      +13.6
-Setup WNS at 55%         -37.1      -37.2      -44.3      -48.4      -12.0      +6.6
-Setup TNS at 55%         -260.2     -185.7     -220.7     -235.1     -54.8      0
-Hold WNS                 +14.2      +9.7       +8.3       +13.2      +12.9      +11.9
-Port offset              25.5       62.9       39.7       18.7       25.5       21.4
-Register spread          47.3       86.5       61.8       41.8                  43.9
-Clock slew, typical      52.6       52.1       47.9       52.2       36.6       37.9
-Top cells                10,600     10,523     10,575     10,531     13,219     12,744
-=======================  =========  =========  =========  =========  =========  =========
+=======================  ========  ========  ========  ========  ========  ========  ========  ========
+Figure                   23, tree  29, tree  30, tree  31, tree  32, tree  23, rte   31, rte   32, rte
+=======================  ========  ========  ========  ========  ========  ========  ========  ========
+out_ready at 55%         -22.0     -2.6      +4.6      +27.3     +24.0     -12.0     +36.7     +35.8
+out_ready at 65%         -88.7     -69.3     -62.0     -39.4     -42.7     -78.7     -29.9     -30.9
+out_* at 55%             +64.0     +83.0     +81.5     +72.7     +92.5     +87.5     +80.3     +91.7
+out_* at 65%             -2.7      +16.3     +14.8     +6.0      +25.9     +20.8     +13.6     +25.1
+Setup WNS at 55%         -37.1     -37.2     -44.3     -48.4     -35.9     -12.0     +6.6      +9.0
+Setup TNS at 55%         -260.2    -185.7    -220.7    -235.1    -167.1    -54.8     0         0
+Hold WNS                 +14.2     +9.7      +8.3      +13.2     +8.0      +12.9     +11.9     +6.0
+Port offset              25.5      62.9      39.7      18.7      27.9      25.5      21.4      30.2
+Register spread          47.3      86.5      61.8      41.8      52.3                43.9      62.9
+Clock slew, typical      52.6      52.1      47.9      52.2      52.1      36.6      37.9      41.3
+Gate clock slew, typ.                                                                65.0      54.1
+Top cells                10,600    10,523    10,575    10,531    10,488    13,219    12,744    12,954
+=======================  ========  ========  ========  ========  ========  ========  ========  ========
 
 The failing paths at 55% after the tree (runs 29 to 31) are in_valid into
 the ingest clock gates, as in run 23, and the repair at global route
-clears them. Run 31 routed with no router violation. Its global route
-leaves 215 gcell edges over the router's derated capacity (192 in run 23),
-all with free tracks. The cell area is 1,981 um2 at 68% utilization.
+clears them. Runs 31 and 32 routed with no router violation. Their global
+routes leave 215 and 229 gcell edges over the router's derated capacity
+(192 in run 23), all with free tracks. The cell area of run 32 is
+2,052 um2 at 68% utilization.
 
-The flat check (``make row_filter-flat-clock``) passes, with the skew and
-insertion delay both lower than in run 23 (80.5 and 633.2 ps).
+The flat check (``make row_filter-flat-clock``) passes on both. Run 31
+gave a skew of 75.1 ps and an insertion delay of 628.3 ps. Run 32, the
+committed flow, gives the figures below, as in run 23 (80.5 and 633.2 ps).
 
 ::
 
   level      flops early min  late min late mean  late max
-  top         2963     504.4     586.3     608.4     628.3
-  u_lane0     7650     514.0     592.1     600.9     611.5
-  u_rebin     9573     478.4     553.2     573.1     603.3
-  skew_ps           75.1  limit 120.0
-  insertion_ps     628.3  limit 650.0  at u_ingest_stage1.g_group[0].group_data[4]$_SDFF_PP0_/CLK
+  top         2963     492.0     571.1     606.6     633.1
+  u_lane0     7650     515.3     593.5     602.3     613.0
+  u_rebin     9573     478.0     552.7     572.5     602.8
+  skew_ps           80.4  limit 120.0
+  insertion_ps     633.1  limit 650.0  at u_ingest.in_ready_q$_SDFF_PP0_/CLK
 
 4. What remains
 ===============
 
 The base revision now meets every budget after routing. The ready path
-misses the ECO revision's 65% by 29.9 ps (``g_sample[3]``, with all
-eleven gates between -29.9 and -25.2 ps). Its time goes as follows: the
+misses the ECO revision's 65% by 29.9 ps at best (run 31, ``g_sample[3]``,
+with all eleven gates between -29.9 and -25.2 ps), and by 30.9 ps in run
+32. Its time goes as follows: the
 enable takes 58.8 ps from the port, its setup 47.9 ps and the uncertainty
 20 ps. The gate's clock comes about 45 ps ahead of its registers, which is
 the gate's own delay, and the early and late derates on the 455 ps of
 clock path that the gate shares with the reference register cost about
-45 ps more, since an input path gets no credit for it. The output data side
-has only 13.6 ps at 65%, so the gates' registers can't be clocked later
-to make up the rest. The ECO may not change the clock tree, so the
+45 ps more, since an input path gets no credit for it. Clocking the gates later
+moves time from the ready side to the output data side, which has 25.1 ps
+at 65% in run 32, so the two together are 5.8 ps short (16.3 ps in run
+31). The ECO may not change the clock tree, so the
 remaining time must come from the ECO's data side or from a shorter top
 tree in the base (a trunk to the partition pins, or clock buffers sized
 on an M5 wire model).
@@ -150,8 +167,7 @@ the mean at both corners together, and it lies about 20 ps above the slow
 corner's mean in these reports. Sign-off times each corner in a session of
 its own, so its figure for the ready path may differ by up to that much.
 
-Not checked: sign-off timing of run 31, the clock slew at the gates'
-clock pins at the typical corner (70.7 ps at the slow corner, where the
-flow's slew report covers registers alone), the equivalence check and the
-scan shift on run 31's netlist with the resized gates, DRC and LVS of the
-merged GDS.
+Not checked: sign-off timing of run 32, and so whether sign-off reads the
+port offset of 30.2 ps against 30 ps or against 5% of the period, the
+equivalence check and the scan shift on run 32's netlist with the resized
+gates, and DRC and LVS of the merged GDS.

@@ -32,5 +32,7 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 28,filter_lane,sign-off,4.7,0.0,9.9,0,0,7880.5,0.66,996ff93
 29,row_filter,clock tree (gates direct),-37.2,-185.7,9.7,,,1802.8,0.68,uncommitted
 30,row_filter,clock tree (gates on one tap),-44.3,-220.7,8.3,,,1806.9,0.68,uncommitted
-31,row_filter,clock tree,-48.4,-235.1,13.2,,,1802.1,0.68,07c3b7b
-31,row_filter,detailed route,6.6,0.0,11.9,215,0,1981.0,0.68,07c3b7b
+31,row_filter,clock tree (one BUFx4 delay),-48.4,-235.1,13.2,,,1802.1,0.68,07c3b7b
+31,row_filter,detailed route (one BUFx4 delay),6.6,0.0,11.9,215,0,1981.0,0.68,07c3b7b
+32,row_filter,clock tree,-35.9,-167.1,8.0,,,1863.6,0.68,69a2e22
+32,row_filter,detailed route,9.0,0.0,6.0,229,0,2051.8,0.68,69a2e22
