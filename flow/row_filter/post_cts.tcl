@@ -90,11 +90,13 @@ foreach gate $output_gates {
 }
 
 # Without their buffers the gated registers are clocked 35 to 45 ps before
-# the mean, beyond the port registers' offset limit. One buffer ahead of the
-# gates' clock pins takes them back to the mean, and gives the enables as
-# much more time. A BUFx4 there left 65 ps of slew at the typical corner on
-# the eleven clock pins, over the limit of 60 ps.
-set output_gate_delay BUFx5_ASAP7_75t_L
+# the mean, beyond the port registers' offset limit. Two buffers ahead of
+# the gates' clock pins take them back to the mean, and give the enables as
+# much more time. A BUFx5 drives the eleven clock pins (a BUFx4 left 65 ps of
+# slew there at the typical corner, over the limit of 60 ps), and a BUFx2
+# ahead of it adds the rest of the delay.
+set output_gate_driver BUFx5_ASAP7_75t_L
+set output_gate_delay  BUFx2_ASAP7_75t_L
 
 set x 0.0
 set y 0.0
@@ -106,8 +108,10 @@ foreach gate $output_gates {
 set micron [$block getDbUnitsPerMicron]
 set location [list [expr {$x / [llength $output_gates] / $micron}] [expr {$y / [llength $output_gates] / $micron}]]
 set clock_pins [lmap gate $output_gates { get_pins [$gate getName]/CLK }]
-insert_buffer -buffer_cell $output_gate_delay -load_pins $clock_pins -location $location \
-    -buffer_name output_gate_delay -net_name output_gate_clock
+set driver [insert_buffer -buffer_cell $output_gate_driver -load_pins $clock_pins -location $location \
+    -buffer_name output_gate_driver -net_name output_gate_clock]
+insert_buffer -buffer_cell $output_gate_delay -load_pins [get_pins [get_full_name $driver]/A] -location $location \
+    -buffer_name output_gate_delay -net_name output_gate_tap
 
 # ----------------------------------------------------------------------------
 # Constraints and repair
