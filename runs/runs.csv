@@ -36,3 +36,5 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 31,row_filter,detailed route (one BUFx4 delay),6.6,0.0,11.9,215,0,1981.0,0.68,07c3b7b
 32,row_filter,clock tree,-35.9,-167.1,8.0,,,1863.6,0.68,69a2e22
 32,row_filter,detailed route,9.0,0.0,6.0,229,0,2051.8,0.68,69a2e22
+33,row_filter,clock tree,-37.0,-171.2,8.0,,,1873.7,0.68,b02bbe9
+33,row_filter,detailed route,10.8,0.0,7.6,291,0,2074.1,0.68,b02bbe9
