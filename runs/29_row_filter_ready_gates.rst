@@ -128,9 +128,10 @@ Gate clock slew, typ.                                                           
 Top cells                10,600    10,523    10,575    10,531    10,488    13,219    12,744    12,954    10,527    13,075
 =======================  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
-The failing paths at 55% after the tree (runs 29 to 31) are in_valid into
+The failing paths at 55% after the tree (runs 29 to 33) are in_valid into
 the ingest clock gates, as in run 23, and the repair at global route
-clears them. Runs 31 to 33 routed with no router violation. Their global
+clears them. The largest port offset of run 33 (28.2 ps) is at
+``u_ingest.in_ready_q``, away from the output stage. Runs 31 to 33 routed with no router violation. Their global
 routes leave 215, 229 and 291 gcell edges over the router's derated
 capacity (192 in run 23), all with free tracks. The cell area of run 33 is
 2,074 um2 at 68% utilization, with 12.9% SLVT.
@@ -155,7 +156,7 @@ gave a skew of 75.1 ps and an insertion delay of 628.3 ps, and run 32
 The base revision now meets every budget after routing. The ready path
 misses the ECO revision's 65% by 17.5 ps at best (run 33,
 ``g_sample[3]``), against 29.9 ps in run 31, where all eleven gates lay
-between -29.9 and -25.2 ps. The figures below are those of run 31. Its time goes as follows: the
+between -29.9 and -25.2 ps. In run 31 the time goes as follows: the
 enable takes 58.8 ps from the port, its setup 47.9 ps and the uncertainty
 20 ps. The gate's clock comes about 45 ps ahead of its registers, which is
 the gate's own delay, and the early and late derates on the 455 ps of
