@@ -30,7 +30,7 @@ typical-only timing view and are estimates.
 | Setup, row_filter (routed, flow's extraction) | >= 0 | +10.8 ps | 33, b02bbe9 |
 | Hold at FF, filter_lane | >= 0 | +9.9 ps | 28, 996ff93 |
 | Hold, rebin and row_filter (flow) | >= 0 | +8.8 ps, +7.6 ps | 27, 33 |
-| Output and ready budget, base revision | 55% | out_data meets, out_ready +49.2 ps | 33, b02bbe9 |
+| Output and ready budget, base revision | 55% | out_data +83.7 ps, out_ready +49.2 ps | 33, b02bbe9 |
 | Output and ready budget, ECO revision (timed on the base layout) | 65% | out_data +17.1 ps, out_ready -17.5 ps | 33, b02bbe9 |
 | Core skew, flat across the levels | <= 120 ps | 79.8 ps | 33, b02bbe9 |
 | Insertion delay, flat | < 650 ps | 631.3 ps | 33, b02bbe9 |
