@@ -38,3 +38,4 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 32,row_filter,detailed route,9.0,0.0,6.0,229,0,2051.8,0.68,69a2e22
 33,row_filter,clock tree,-37.0,-171.2,8.0,,,1873.7,0.68,b02bbe9
 33,row_filter,detailed route,10.8,0.0,7.6,291,0,2074.1,0.68,b02bbe9
+34,rebin,sign-off,-2.2,-2.2,6.4,56,0,7561.8,0.64,996ff93
