@@ -49,6 +49,11 @@ WRAPPERS          = rtl/sram_256x64.sv rtl/sram_256x128.sv rtl/clock_gate.sv rtl
 filter_lane_RTL   = $(WRAPPERS) $(sort $(wildcard rtl/lane_*.sv)) rtl/filter_lane.sv
 rebin_RTL         = $(WRAPPERS) $(sort $(wildcard rtl/rebin_*.sv)) rtl/rebin.sv
 
+# Thread count of each partition's layout. A layout repeats exactly only at
+# the count it was made with, so the count is part of the level's settings.
+$(BUILD)/filter_lane/%: THREADS = 6
+$(BUILD)/rebin/%:       THREADS = 4
+
 # Starting utilization of each partition (the specification's floorplan)
 filter_lane_UTILIZATION = 0.62
 rebin_UTILIZATION       = 0.60

@@ -39,3 +39,5 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 33,row_filter,clock tree,-37.0,-171.2,8.0,,,1873.7,0.68,b02bbe9
 33,row_filter,detailed route,10.8,0.0,7.6,291,0,2074.1,0.68,b02bbe9
 34,rebin,sign-off,-2.2,-2.2,6.4,56,0,7561.8,0.64,996ff93
+35,row_filter,detailed route (current views),3.5,0.0,-18.7,,0,2010.3,0.68,76d166b
+36,row_filter,detailed route (repair at 55% from the tree),-26.5,-954.6,-8.4,,0,,0.68,uncommitted

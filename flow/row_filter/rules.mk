@@ -20,6 +20,9 @@ TOP_LEFS      = $(TOP_VIEWS)/filter_lane/filter_lane.lef $(TOP_VIEWS)/rebin/rebi
 TOP_SLOW_LIBS = $(TOP_VIEWS)/filter_lane/filter_lane_slow.lib $(TOP_VIEWS)/rebin/rebin_slow.lib
 TOP_FAST_LIBS = $(TOP_VIEWS)/filter_lane/filter_lane_fast.lib $(TOP_VIEWS)/rebin/rebin_fast.lib
 
+# The top's layout repeats exactly only at the thread count it was made with.
+$(TOP_DIR)/%: THREADS = 4
+
 # Output pins on the east edge, or north for the ECO revision
 OUTPUT_PINS_EDGE ?= east
 
