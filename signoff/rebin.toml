@@ -44,6 +44,13 @@ name = "fakeram_256x128"
 # Scan
 # ----------------------------------------------------------------------------
 
+# The configuration bus carries the 11-bit entry index of the lanes' kernel
+# (1,025 bins); the offset table has 1,024 entries and reads bits 9 to 0.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_index[10]"]
+reason = "the configuration bus is shared with the lanes, whose kernel needs an 11-bit index, while the offset table's 1,024 entries need bits 9 to 0 only"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
