@@ -26,17 +26,17 @@ typical-only timing view and are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at 1.5 GHz, SS, 5% OCV, filter_lane | >= 0 | +4.7 ps, SIGNOFF PASS | 28, 996ff93 |
-| Setup, rebin (routed, flow's extraction) | >= 0 | -0.4 ps | 27, 996ff93 |
-| Setup, row_filter (routed, flow's extraction) | >= 0 | +10.8 ps | 33, b02bbe9 |
-| Hold at FF, filter_lane | >= 0 | +9.9 ps | 28, 996ff93 |
-| Hold, rebin and row_filter (flow) | >= 0 | +8.8 ps, +7.6 ps | 27, 33 |
-| Output and ready budget, base revision | 55% | out_data +83.7 ps, out_ready +49.2 ps | 33, b02bbe9 |
-| Output and ready budget, ECO revision (timed on the base layout) | 65% | out_data +17.1 ps, out_ready -17.5 ps | 33, b02bbe9 |
-| Core skew, flat across the levels | <= 120 ps | 79.8 ps | 33, b02bbe9 |
-| Insertion delay, flat | < 650 ps | 631.3 ps | 33, b02bbe9 |
+| Setup, rebin (sign-off) | >= 0 | -2.2 ps on one input path | 34, 996ff93 |
+| Setup, row_filter at the base budgets (routed, flow's extraction) | >= 0 | +3.5 ps | 35, 76d166b |
+| Hold at FF, filter_lane and rebin (sign-off) | >= 0 | +9.9 ps, +6.4 ps | 28, 34 |
+| Hold at FF, row_filter (flow) | >= 0 | -18.7 ps, out_ready into the output clock gates | 35, 76d166b |
+| Output and ready budget, base revision | 55% | out_data +20.5 ps, out_ready +64.5 ps | 35, 76d166b |
+| Output and ready budget, ECO revision (timed on the base layout) | 65% | out_data -46.2 ps, out_ready -2.2 ps | 35, 76d166b |
+| Core skew, flat across the levels (earlier partition views) | <= 120 ps | 79.8 ps | 33, b02bbe9 |
+| Insertion delay, flat (earlier partition views) | < 650 ps | 631.3 ps | 33, b02bbe9 |
 | SLVT share of all cells | <= 28% | 11.3% | 20, 2077b75 |
 | Channels between partitions | <= 12 um | 11.982 um | 16, 87a57f3 |
-| Static IR drop, filter_lane share | <= 1.5% | 1.41% | 28, 996ff93 |
+| Static IR drop, partition share | <= 1.5% | lane 1.41%, rebin 1.07% | 28, 34 |
 | Pair time of a lane | <= 6,700 cycles | 6,098 | bench, 12c728f |
 | View time | about 215,000 cycles | 201,804 | bench, 12c728f |
 | Placed cells, whole block | about 330,000 | 293,787 | 20, 2077b75 |
@@ -59,26 +59,29 @@ Closed:
 - Every level synthesized, placed, clock-tree built and routed at full size
   with no router violation, with the GDS of each level.
 - filter_lane signed off: SIGNOFF PASS in both modes (run 28).
-- The routed top meets setup and hold at the base revision's budgets in the
-  flow's own timing, with the flat skew and insertion delay inside their
-  limits (run 33).
+- rebin: every layout, drop and deck check of its sign-off passes (run 34).
 - Equivalence of each level's final netlist with its RTL (run 24), the scan
   shift of every chain, the four-state reset check and the SLVT share
   (run 20).
 
 Open:
 
-- The rebin and the top have not had a whole sign-off run. The rebin's
-  routed repair ends 0.4 ps short on one port path (run 27).
-- The out_ready path misses the ECO revision's 65% budget by 17.5 ps on the
-  base layout (run 33), which the ECO revision will have to close on its
-  data side, since its clock tree is frozen.
+- rebin: one input path of lane 1's result bus is 2.2 ps short at sign-off
+  (run 34).
+- row_filter: on the current partition views the routed top meets setup at
+  the base revision's budgets but fails hold at the fast corner by 18.7 ps
+  on out_ready into the output clock gates, whose clock the tree delays
+  (run 35). Runs 29 to 33 met both on an earlier snapshot of the views. The
+  top has not had a whole sign-off run.
+- The ECO revision's 65% budget is missed on the base layout by 46.2 ps on
+  out_data and 2.2 ps on out_ready (run 35); the ECO revision must close it
+  without touching the frozen clock tree.
 - The top bench catches 25 of 30 drawn mutants, one short of its bar.
 - The four-state reset check cannot show that `reg_rst_n` reaches `reg_ack`,
   because the register port's state machine leaves an unknown state through
   its default branch (run 20).
 - The ECO revision, the hand-off views of both revisions, the power and drop
-  of the rebin and the top, and the RTL freeze.
+  of the top, and the RTL freeze.
 
 Each open item with its figure stands in [signoff/pending](signoff/pending).
 Nothing is signed off at the top level yet.
