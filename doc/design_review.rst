@@ -54,12 +54,12 @@ run 28). Runs are named by their record in runs/.
 |     | stalled by ``out_ready`` keeps           |          |                                      |                            |                |
 |     | ``out_valid`` high through the reset.    |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R4  | In the ECO revision 213 ps remain inside | high     | Output register and ready tree in    | output budget of the       | met at 55%,    |
-|     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 31); ECO   | open at 65%    |
-|     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | sign-off                   | (-29.9 ps)     |
-|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  |                            |                |
-|     | ps where the output stage was first      |          | as the root, about eight clock-gate  |                            |                |
-|     | placed.                                  |          | enables in place of the selects,     |                            |                |
+| R4  | In the ECO revision 213 ps remain inside | high     | Output register and ready tree in    | output budget of the       | setup met at   |
+|     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 35); ECO   | 55%; hold on   |
+|     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | sign-off                   | out_ready      |
+|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  |                            | -18.7 ps (FF); |
+|     | ps where the output stage was first      |          | as the root, about eight clock-gate  |                            | 65% open       |
+|     | placed.                                  |          | enables in place of the selects,     |                            | (-46.2 ps)     |
 |     |                                          |          | SLVT allowed on the ready cone.      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R5  | ``rst_n`` falls and the synchronizer     | medium   | A domain is in reset while its       | top bench, registers,      | passes         |
@@ -70,10 +70,10 @@ run 28). Runs are named by their record in runs/.
 |     | register-side reset.                     |          | specification states the outcome of  |                            |                |
 |     |                                          |          | an access that meets a reset.        |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R6  | With ``scan_en`` held at 1 the timer     | medium   | The flow's constraints leave         | sign-off hold in shift     | passes at the  |
-|     | passes no clock edge through an ASAP7    |          | ``scan_en`` free, and only the       | mode at FF (run 28 for the | lane, open at  |
-|     | clock gate, so the gated registers go    |          | sign-off constraints hold it by case | lane)                      | the rebin and  |
-|     | untimed in shift mode and get no hold    |          | analysis.                            |                            | the top        |
+| R6  | With ``scan_en`` held at 1 the timer     | medium   | The flow's constraints leave         | sign-off hold in shift     | passes at both |
+|     | passes no clock edge through an ASAP7    |          | ``scan_en`` free, and only the       | mode at FF (runs 28 and    | partitions,    |
+|     | clock gate, so the gated registers go    |          | sign-off constraints hold it by case | 34)                        | open at the top|
+|     | untimed in shift mode and get no hold    |          | analysis.                            |                            |                |
 |     | repair. A chain link with 40 ps of skew  |          |                                      |                            |                |
 |     | then fails hold at FF.                   |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
@@ -89,10 +89,10 @@ run 28). Runs are named by their record in runs/.
 |     |                                          |          | mirror pairs on banks free of        |                            |                |
 |     |                                          |          | conflicts.                           |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R9  | 150 mW over a 190 um lane is 4.2 W/mm2,  | medium   | Strap and feed pitches are derived   | sign-off IR drop (run 28   | passes at the  |
-|     | and a bank macro alone draws 4.3 W/mm2.  |          | from 4.3 W/mm2.                      | for the lane, 9.9 mV,      | lane, open at  |
-|     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | 1.41%)                     | the rebin and  |
-|     | against a share of 1.5%.                 |          |                                      |                            | the top        |
+| R9  | 150 mW over a 190 um lane is 4.2 W/mm2,  | medium   | Strap and feed pitches are derived   | sign-off IR drop (run 28:  | passes at both |
+|     | and a bank macro alone draws 4.3 W/mm2.  |          | from 4.3 W/mm2.                      | lane 1.41%; run 34:        | partitions,    |
+|     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | rebin 1.07%)               | open at the top|
+|     | against a share of 1.5%.                 |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 31), | passes         |
 |     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 75.1 ps, insertion    |                |
@@ -116,9 +116,9 @@ run 28). Runs are named by their record in runs/.
 |     | could change the tables under a view     |          | view boundary. A dropped write sets  |                            |                |
 |     | still in the block.                      |          | ``load_error``.                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| S3  | Neither level counted the drop along a   | medium   | Each partition's sign-off is fed     | sign-off IR drop fed at    | passes at the  |
-|     | partition's M6 straps between the points |          | only at the M7 crossings, at the     | the M7 crossings (run 28   | lane, open at  |
-|     | where the top's M7 straps cross them.    |          | actual M7 pitch and offset.          | for the lane)              | the rebin      |
+| S3  | Neither level counted the drop along a   | medium   | Each partition's sign-off is fed     | sign-off IR drop fed at    | passes         |
+|     | partition's M6 straps between the points |          | only at the M7 crossings, at the     | the M7 crossings (runs 28  |                |
+|     | where the top's M7 straps cross them.    |          | actual M7 pitch and offset.          | and 34)                    |                |
 |     | The partition was fed over every strap,  |          |                                      |                            |                |
 |     | and the top saw only its own grid.       |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
