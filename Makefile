@@ -165,7 +165,7 @@ $(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/cts.sum
 
 # Global route with repair on its parasitics
 $(call stamp,$(BUILD)/$(1)/grt.sum,$(BUILD)/$(1)/4_cts.def flow/$(1)/config.mk $(COMMON)/common.mk \
-	$(COMMON)/back_end.mk $(COMMON)/post_grt.tcl tools/tools.mk,)
+	$(COMMON)/back_end.mk $(COMMON)/post_grt.tcl tools/pnr_procs.tcl tools/tools.mk,)
 
 $(BUILD)/$(1)/5_1_grt.def: $(BUILD)/$(1)/grt.sum
 	@echo "global route: $(1)"
@@ -185,7 +185,7 @@ $(BUILD)/$(1)/5_route.def: $(BUILD)/$(1)/route.sum
 
 # Timing repair on the routed database with extracted wires
 $(call stamp,$(BUILD)/$(1)/eco.sum,$(BUILD)/$(1)/5_route.def flow/$(1)/config.mk $(COMMON)/common.mk \
-	$(COMMON)/back_end.mk $(COMMON)/eco.tcl constraints/$(1).sdc tools/tools.mk,)
+	$(COMMON)/back_end.mk $(COMMON)/eco.tcl constraints/$(1).sdc tools/pnr_procs.tcl tools/tools.mk,)
 
 $(BUILD)/$(1)/5_eco.def: $(BUILD)/$(1)/eco.sum
 	@echo "routed repair: $(1)"
@@ -210,7 +210,8 @@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/final.sum
 # Views for the top: routed abstract and one Liberty view a corner, each
 # corner in a session of its own, from constraints without the driving
 # cells; the netlist and its parasitics
-$(call stamp,$(BUILD)/$(1)/views.sum,$(BUILD)/$(1)/6_final.def constraints/$(1).sdc $(COMMON)/abstract.tcl tools/tools.mk,)
+$(call stamp,$(BUILD)/$(1)/views.sum,$(BUILD)/$(1)/6_final.def constraints/$(1).sdc $(COMMON)/abstract.tcl \
+	tools/pnr_procs.tcl tools/tools.mk,)
 
 $(BUILD)/$(1)/abstract.sdc: constraints/$(1).sdc
 	grep -v '^set_driving_cell' $$< > $$@

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/tools/pnr_procs.tcl
 
 read_db $::env(ODB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -12,7 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The constraints are read once the wires are extracted, so that the port
 # budgets count from the mean clock arrival of the routed tree.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
@@ -22,9 +23,8 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 # Sign-off read the lane's setup and hold within 3 ps of this extraction,
 # so 5 ps are kept in hand.
-set repair_args [list -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]]
 remove_fillers
-repair_routed_timing {*}$repair_args
+repair_routed 5 5
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -87,7 +87,7 @@ if {[llength $bare]} {
 # 0.1 ps, which the repair could not mend. A port register on a path that
 # still misses is moved a fifth of the way towards its pin, where both of
 # its paths met, and its nets are routed again.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 set moved {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0 -corner slow] {
     set start [get_property $path startpoint]
@@ -125,8 +125,8 @@ if {[llength $moved]} {
 }
 
 if {[llength $moved] || [llength $bare]} {
-    set_opt_config -keep_port_buffers 1
-    repair_routed_timing {*}$repair_args
+    keep_port_buffers
+    repair_routed 5 5
 }
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,8 @@
 # the SLVT share from 11% to 26%, against 28% allowed, for 20 endpoints that
 # missed by up to 11 ps. This repair changes the cells of failing paths
 # alone.
+source $::env(PROJECT_DIR)/tools/pnr_procs.tcl
+
 estimate_parasitics -global_routing
 repair_design
 
@@ -22,7 +24,7 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
-repair_timing -few_cells -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_failing_paths $::env(HOLD_SLACK_MARGIN)
 
 global_route -start_incremental
 detailed_placement

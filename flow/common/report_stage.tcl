@@ -5,7 +5,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(PROJECT_DIR)/flow/common/report_clock.tcl
+source $::env(PROJECT_DIR)/tools/pnr_procs.tcl
+source $::env(PROJECT_DIR)/tools/report_clock.tcl
 
 set ::clock_tree_built 1
 read_db $::env(ODB_FILE)
@@ -24,7 +25,7 @@ if {[info exists ::env(DEF_FILE)]} {
 switch $::env(STAGE_PARASITICS) {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted      { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+    extracted      { extract_for_timing }
 }
 
 # ----------------------------------------------------------------------------
