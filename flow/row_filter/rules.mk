@@ -134,7 +134,7 @@ $(TOP_DIR)/output_budget.txt: $(TOP_DIR)/3_place.def scripts/report_output_budge
 # Clock tree, routing and final layout
 # ----------------------------------------------------------------------------
 
-TOP_STAGE_SCRIPTS = flow/common/report_stage.tcl flow/common/report_clock.tcl scripts/report_output_budget.tcl
+TOP_STAGE_SCRIPTS = flow/common/report_stage.tcl tools/report_clock.tcl scripts/report_output_budget.tcl
 
 # $(call top_stage_report,STAGE,PARASITICS): DEF, timing and clock reports of a
 # stage, the clock slew at the typical corner in a session of its own, and
