@@ -41,3 +41,4 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 34,rebin,sign-off,-2.2,-2.2,6.4,56,0,7561.8,0.64,996ff93
 35,row_filter,detailed route (current views),3.5,0.0,-18.7,,0,2010.3,0.68,76d166b
 36,row_filter,detailed route (repair at 55% from the tree),-26.5,-954.6,-8.4,,0,,0.68,uncommitted
+37,all levels,clean build (CI),-46.2,,-18.7,,0,,,1f4e037

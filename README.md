@@ -32,14 +32,14 @@ typical-only timing view and are estimates.
 | Hold at FF, row_filter (flow) | >= 0 | -18.7 ps, out_ready into the output clock gates | 35, 76d166b |
 | Output and ready budget, base revision | 55% | out_data +20.5 ps, out_ready +64.5 ps | 35, 76d166b |
 | Output and ready budget, ECO revision (timed on the base layout) | 65% | out_data -46.2 ps, out_ready -2.2 ps | 35, 76d166b |
-| Core skew, flat across the levels (earlier partition views) | <= 120 ps | 79.8 ps | 33, b02bbe9 |
-| Insertion delay, flat (earlier partition views) | < 650 ps | 631.3 ps | 33, b02bbe9 |
-| SLVT share of all cells | <= 28% | 11.3% | 20, 2077b75 |
+| Core skew, flat across the levels | <= 120 ps | 72.5 ps | 37, 1f4e037 |
+| Insertion delay, flat | < 650 ps | 599.9 ps | 37, 1f4e037 |
+| SLVT share of all cells | <= 28% | 11.2% | 37, 1f4e037 |
 | Channels between partitions | <= 12 um | 11.982 um | 16, 87a57f3 |
 | Static IR drop, partition share | <= 1.5% | lane 1.41%, rebin 1.07% | 28, 34 |
 | Pair time of a lane | <= 6,700 cycles | 6,098 | bench, 12c728f |
 | View time | about 215,000 cycles | 201,804 | bench, 12c728f |
-| Placed cells, whole block | about 330,000 | 293,787 | 20, 2077b75 |
+| Placed cells, whole block | about 330,000 | 293,737 | 37, 1f4e037 |
 
 The block holds fewer cells than the specification's estimate of 330,000
 with the sizing parameter at its largest value (four butterflies a lane). A
