@@ -27,7 +27,9 @@ endef
 # failing paths after placement
 PNR_OPTIONS = PLACE_TRIAGE_TCL=$(CURDIR)/tools/place_triage.tcl
 
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own stages run one after another, also under make -j, whose
+# jobs would otherwise start a level's stages side by side.
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) \
 	NUM_CORES=$(THREADS) $(PNR_OPTIONS)
 
