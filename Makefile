@@ -129,7 +129,7 @@ $(BUILD)/$(1)/outline.mk: $(BUILD)/$(1)/1_synth.v $(COMMON)/outline.py $$($(1)_O
 
 # Floorplan: scan flops, macros, pins, taps and power grid
 $(call stamp,$(BUILD)/$(1)/floorplan.sum,$(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/outline.mk \
-	flow/$(1)/config.mk flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(COMMON)/common.mk \
+	flow/$(1)/config.mk flow/$(1)/macros.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/regions.tcl) $(COMMON)/common.mk \
 	$(COMMON)/scan_swap.tcl $(COMMON)/pdn.tcl tools/tools.mk,$$($(1)_UTILIZATION) $(FLOW_DONT_USE))
 
 $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/floorplan.sum
@@ -198,7 +198,7 @@ $(BUILD)/$(1)/5_eco.def: $(BUILD)/$(1)/eco.sum
 $(call stamp,$(BUILD)/$(1)/final.sum,$(BUILD)/$(1)/5_eco.def flow/$(1)/config.mk $(COMMON)/common.mk \
 	$(COMMON)/back_end.mk $(COMMON)/pin_datatype.py tools/tools.mk,)
 
-$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/final.sum
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.gds &: $(BUILD)/$(1)/final.sum
 	@echo "final: $(1)"
 	cp $(BUILD)/$(1)/5_eco.odb $$($(1)_RESULTS)/5_route.odb
 	cp $(BUILD)/$(1)/5_eco.sdc $$($(1)_RESULTS)/5_route.sdc
@@ -216,7 +216,7 @@ $(call stamp,$(BUILD)/$(1)/views.sum,$(BUILD)/$(1)/6_final.def constraints/$(1).
 $(BUILD)/$(1)/abstract.sdc: constraints/$(1).sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/views.sum $(BUILD)/$(1)/abstract.sdc
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/views.sum $(BUILD)/$(1)/abstract.sdc
 	$$(call abstract,$(1),slow,1)
 
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/views.sum $(BUILD)/$(1)/abstract.sdc
@@ -225,7 +225,7 @@ $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/views.sum $(BUILD)/$(1)/abstract.sdc
 $(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/views.sum $(BUILD)/$(1)/abstract.sdc
 	$$(call abstract,$(1),typical,0)
 
-$(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/views.sum
+$(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).spef &: $(BUILD)/$(1)/views.sum
 	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/$(1).v
 	cp $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/$(1).spef
 

@@ -116,3 +116,9 @@ set table_y [expr {$core_y1 - $line_height}]
 place_at $offset_table $table_x $table_y R0
 
 puts "Placed [expr {[llength $row_banks] + [llength $line_window] + 1}] macros"
+
+# ----------------------------------------------------------------------------
+# Port register regions
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/rebin/regions.tcl
