@@ -9,6 +9,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/tools/pnr_procs.tcl
 read_db $::env(ODB_FILE)
 
 set share $::env(OUTPUT_SHARE)
@@ -27,7 +28,7 @@ if {[info exists ::env(STAGE_PARASITICS)]} {
 switch $parasitics {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted      { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+    extracted      { extract_for_timing }
 }
 
 set report [open $::env(REPORT_FILE) a]

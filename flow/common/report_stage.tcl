@@ -8,11 +8,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/tools/pnr_procs.tcl
 source $::env(PROJECT_DIR)/tools/report_clock.tcl
 
-set ::clock_tree_built 1
 read_db $::env(ODB_FILE)
-read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 set stage $::env(STAGE)
 set out   $::env(REPORT_DIR)
@@ -27,6 +24,12 @@ switch $::env(STAGE_PARASITICS) {
     global_routing { estimate_parasitics -global_routing }
     extracted      { extract_for_timing }
 }
+
+# The port budgets count from the mean clock arrival, which the constraints
+# find from the wires, so they are read only once the parasitics are in.
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Clock slew at the typical corner alone

@@ -34,7 +34,7 @@ $(TOP_DIR)/%: export OUTPUT_SHARE = 0.65
 TOP_LAYOUT_VARIABLES = PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) OUTPUT_PINS_EDGE=$(OUTPUT_PINS_EDGE)
 
 .PHONY: row_filter row_filter-synth row_filter-floorplan row_filter-place row_filter-reports \
-	row_filter-cts row_filter-grt row_filter-route row_filter-final row_filter-check row_filter-picture \
+	row_filter-cts row_filter-grt row_filter-route row_filter-eco row_filter-final row_filter-check row_filter-picture \
 	row_filter-clean
 row_filter:           row_filter-final row_filter-reports
 row_filter-synth:     $(TOP_DIR)/1_synth.v
@@ -43,6 +43,7 @@ row_filter-place:     $(TOP_DIR)/3_place.def
 row_filter-cts:       $(TOP_DIR)/4_cts.def
 row_filter-grt:       $(TOP_DIR)/5_1_grt.def
 row_filter-route:     $(TOP_DIR)/5_route.def
+row_filter-eco:       $(TOP_DIR)/5_eco.def
 row_filter-final:     $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds
 row_filter-reports:   $(TOP_DIR)/output_budget.txt $(TOP_DIR)/row_filter_feeds.toml
 row_filter-check:     $(TOP_DIR)/3_place.def
@@ -137,15 +138,16 @@ $(TOP_DIR)/output_budget.txt: $(TOP_DIR)/3_place.def scripts/report_output_budge
 TOP_STAGE_SCRIPTS = flow/common/report_stage.tcl tools/report_clock.tcl scripts/report_output_budget.tcl
 
 # $(call top_stage_report,STAGE,PARASITICS): DEF, timing and clock reports of a
-# stage, the clock slew at the typical corner in a session of its own, and
-# the output stream at both budgets. The constraints are read as written,
-# since the flow's copy names the slow library in its driving cells.
+# stage at the base revision's budgets, the clock slew at the typical corner
+# in a session of its own, and the output stream at both budgets. The
+# constraints are read as written, since the flow's copy names the slow
+# library in its driving cells.
 define top_stage_report
 	$(call layout_script,row_filter,$(CURDIR)/flow/common/report_stage.tcl,$(TOP_DIR)/$(1)_report.log,\
-		$(TOP_LAYOUT_VARIABLES) ODB_FILE=$(CURDIR)/$(TOP_DIR)/$(1).odb STAGE_SDC=$(CURDIR)/constraints/row_filter.sdc \
+		$(TOP_LAYOUT_VARIABLES) OUTPUT_SHARE=0.55 ODB_FILE=$(CURDIR)/$(TOP_DIR)/$(1).odb STAGE_SDC=$(CURDIR)/constraints/row_filter.sdc \
 		STAGE=$(1) STAGE_PARASITICS=$(2) DEF_FILE=$(CURDIR)/$(TOP_DIR)/$(1).def REPORT_DIR=$(CURDIR)/$(TOP_DIR))
 	$(call layout_script,row_filter,$(CURDIR)/flow/common/report_stage.tcl,$(TOP_DIR)/$(1)_slew.log,\
-		$(TOP_LAYOUT_VARIABLES) CORNERS=typical ODB_FILE=$(CURDIR)/$(TOP_DIR)/$(1).odb \
+		$(TOP_LAYOUT_VARIABLES) OUTPUT_SHARE=0.55 CORNERS=typical ODB_FILE=$(CURDIR)/$(TOP_DIR)/$(1).odb \
 		STAGE_SDC=$(CURDIR)/constraints/row_filter.sdc STAGE=$(1) STAGE_PARASITICS=$(2) REPORT_DIR=$(CURDIR)/$(TOP_DIR))
 	rm -f $(TOP_DIR)/$(1)_output_budget.txt
 	for share in 0.55 0.65; do \
@@ -185,12 +187,27 @@ $(TOP_DIR)/5_route.def: $(TOP_DIR)/route.sum
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/5_route.odb
 	$(call top_stage_report,5_route,extracted)
 
+# Timing repair on the routed database at the base revision's budgets. The
+# stages before it aim the output stream at 65%, where the ready port has no
+# setup slack to give, so its hold at the fast corner is mended only here.
+$(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/5_route.def $(TOP_FLOW)/config.mk flow/common/eco.tcl \
+	constraints/row_filter.sdc tools/pnr_procs.tcl tools/tools.mk,))
+
+$(TOP_DIR)/5_eco.def: $(TOP_DIR)/eco.sum $(TOP_STAGE_SCRIPTS)
+	@echo "routed repair: row_filter"
+	$(call layout_script,row_filter,$(CURDIR)/flow/common/eco.tcl,$(TOP_DIR)/eco.log,\
+		$(TOP_LAYOUT_VARIABLES) OUTPUT_SHARE=0.55 ODB_FILE=$(CURDIR)/$(TOP_DIR)/5_route.odb \
+		ECO_ODB=$(CURDIR)/$(TOP_DIR)/5_eco.odb ECO_SDC=$(CURDIR)/$(TOP_DIR)/5_eco.sdc)
+	$(call top_stage_report,5_eco,extracted)
+
 # Final database, netlist, parasitics and the GDS merged with the partitions'
-$(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/5_route.def $(TOP_FLOW)/config.mk flow/common/pin_datatype.py \
+$(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/5_eco.def $(TOP_FLOW)/config.mk flow/common/pin_datatype.py \
 	tools/tools.mk,))
 
-$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds: $(TOP_DIR)/final.sum
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/final.sum
 	@echo "final: row_filter"
+	cp $(TOP_DIR)/5_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_DIR)/5_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-finish do-gds,$(TOP_DIR)/final.log)
 	for file in 6_final.odb 6_final.v 6_final.spef 6_final.sdc 6_final.def; do \
 		cp $(TOP_RESULTS)/$$file $(TOP_DIR)/$$file || exit 1; \
@@ -214,6 +231,39 @@ $(TOP_DIR)/flat_clock.txt: $(TOP_DIR)/6_final.def scripts/flat_clock.tcl
 	$(call layout_script,row_filter,$(CURDIR)/scripts/flat_clock.tcl,$(TOP_DIR)/flat_clock.log,\
 		$(TOP_LAYOUT_VARIABLES) FLAT_NETLISTS="$(TOP_NETLISTS)" FLAT_TOP_SPEF=$(CURDIR)/$(TOP_DIR)/6_final.spef \
 		FLAT_BLOCK_SPEFS="$(TOP_BLOCK_SPEFS)" FLAT_REPORT=$(CURDIR)/$@) || { tail -5 $(TOP_DIR)/flat_clock.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Setup and hold, flat across the levels
+# ----------------------------------------------------------------------------
+
+TOP_SPEF        = $(CURDIR)/$(TOP_DIR)/6_final.spef
+FLAT_SDC_func   = constraints/row_filter.sdc
+FLAT_SDC_shift  = constraints/row_filter_shift.sdc
+FLAT_SESSIONS   = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_DIR)/flat_timing_$(mode)_$(corner).txt))
+
+# The base revision's output budget, in place of the 65% that the top's
+# layout rules export
+FLAT_SHARE      = 0.55
+
+.PHONY: row_filter-flat-timing
+row_filter-flat-timing: $(TOP_DIR)/flat_timing.txt
+
+# One session for each mode and corner, named MODE_CORNER
+$(TOP_DIR)/flat_timing_%.txt: $(TOP_DIR)/6_final.def scripts/flat_timing.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift)
+	rm -f $@
+	$(call layout_script,row_filter,$(CURDIR)/scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing_$*.log,\
+		$(TOP_LAYOUT_VARIABLES) OUTPUT_SHARE=$(FLAT_SHARE) RUN_LOG_NAME_STEM=flat_timing_$* \
+		FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
+		FLAT_SDC=$(CURDIR)/$(FLAT_SDC_$(firstword $(subst _, ,$*))) FLAT_NETLISTS="$(TOP_NETLISTS)" \
+		FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_BLOCK_SPEFS="$(TOP_BLOCK_SPEFS)" FLAT_REPORT=$(CURDIR)/$@) \
+		|| { tail -5 $(TOP_DIR)/flat_timing_$*.log; exit 1; }
+
+$(TOP_DIR)/flat_timing.txt: $(FLAT_SESSIONS)
+	rm -f $@
+	$(call layout_script,row_filter,$(CURDIR)/scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing.log,\
+		$(TOP_LAYOUT_VARIABLES) OUTPUT_SHARE=$(FLAT_SHARE) RUN_LOG_NAME_STEM=flat_timing \
+		FLAT_SESSIONS="$(abspath $^)" FLAT_REPORT=$(CURDIR)/$@) || { tail -5 $(TOP_DIR)/flat_timing.log; exit 1; }
+	cat $@
 
 # ----------------------------------------------------------------------------
 # Picture
