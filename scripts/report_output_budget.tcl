@@ -13,13 +13,6 @@ source $::env(PROJECT_DIR)/tools/pnr_procs.tcl
 read_db $::env(ODB_FILE)
 
 set share $::env(OUTPUT_SHARE)
-if {[env_var_equals CLOCK_TREE_BUILT 1]} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(FLOW_SDC_FILE)
-if {[env_var_equals CLOCK_TREE_BUILT 1]} {
-    set_propagated_clock [all_clocks]
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set parasitics placement
 if {[info exists ::env(STAGE_PARASITICS)]} {
@@ -29,6 +22,16 @@ switch $parasitics {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
     extracted      { extract_for_timing }
+}
+
+# The port budgets count from the mean clock arrival, which the constraints
+# find from the wires, so they are read once the parasitics are in.
+if {[env_var_equals CLOCK_TREE_BUILT 1]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FLOW_SDC_FILE)
+if {[env_var_equals CLOCK_TREE_BUILT 1]} {
+    set_propagated_clock [all_clocks]
 }
 
 set report [open $::env(REPORT_FILE) a]

@@ -135,7 +135,8 @@ $(TOP_DIR)/output_budget.txt: $(TOP_DIR)/3_place.def scripts/report_output_budge
 # Clock tree, routing and final layout
 # ----------------------------------------------------------------------------
 
-TOP_STAGE_SCRIPTS = flow/common/report_stage.tcl tools/report_clock.tcl scripts/report_output_budget.tcl
+# The stage reports are not inputs of the layout, so a change to their
+# scripts takes effect when the stage is next built.
 
 # $(call top_stage_report,STAGE,PARASITICS): DEF, timing and clock reports of a
 # stage at the base revision's budgets, the clock slew at the typical corner
@@ -162,7 +163,7 @@ endef
 $(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_DIR)/3_place.def $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl \
 	constraints/row_filter.sdc tools/tools.mk,$(FLOW_DONT_USE)))
 
-$(TOP_DIR)/4_cts.def: $(TOP_DIR)/cts.sum $(TOP_STAGE_SCRIPTS)
+$(TOP_DIR)/4_cts.def: $(TOP_DIR)/cts.sum
 	@echo "clock tree: row_filter"
 	cp $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.sdc $(TOP_RESULTS)/
 	$(call layout,row_filter,$(TOP_LAYOUT_VARIABLES) do-4_1_cts do-4_cts,$(TOP_DIR)/cts.log)
@@ -193,7 +194,7 @@ $(TOP_DIR)/5_route.def: $(TOP_DIR)/route.sum
 $(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/5_route.def $(TOP_FLOW)/config.mk flow/common/eco.tcl \
 	constraints/row_filter.sdc tools/pnr_procs.tcl tools/tools.mk,))
 
-$(TOP_DIR)/5_eco.def: $(TOP_DIR)/eco.sum $(TOP_STAGE_SCRIPTS)
+$(TOP_DIR)/5_eco.def: $(TOP_DIR)/eco.sum
 	@echo "routed repair: row_filter"
 	$(call layout_script,row_filter,$(CURDIR)/flow/common/eco.tcl,$(TOP_DIR)/eco.log,\
 		$(TOP_LAYOUT_VARIABLES) OUTPUT_SHARE=0.55 ODB_FILE=$(CURDIR)/$(TOP_DIR)/5_route.odb \
