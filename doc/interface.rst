@@ -76,8 +76,11 @@ views follow each other without gaps in the count.
   three configuration memories is not valid (``STATUS`` bits 1 to 3),
 - when the row banks have no room, which the rebin partition reports.
 
-The ingest peak rate is one beat every two cycles. The sustained rate follows
-the filtering rate, about one view every 215,000 cycles.
+The row banks have room for as many beats as the rebin's ingest buffer has
+free entries (section 6.3), so after a pause that empties the buffer up to
+eight beats are taken on consecutive cycles. The ingest peak rate over a row
+is one beat every two cycles. The sustained rate follows the filtering rate,
+about one view every 215,000 cycles.
 
 2.3 Output stream
 -----------------

@@ -72,6 +72,11 @@ module row_filter_tb;
   localparam real    DRIVE_SKEW_NS   = 0.02;
   localparam longint WATCHDOG_CYCLES = 800000;
 
+  // Line-window wait, with a stall longer than the 6,700 cycles of a lane
+  localparam int PAIR_WAIT_ROW     = 8;
+  localparam int PAIR_WAIT_ROWS    = 18;
+  localparam int PAIR_STALL_CYCLES = 8000;
+
   // ==========================================================================
   // Clocks and ports
   // ==========================================================================
@@ -228,6 +233,7 @@ module row_filter_tb;
   int output_view = 0;
   int output_beat = 0;
   int ingest_mode = FULL_RATE;
+  int ingest_limit = BEATS;
   int ready_mode  = FULL_RATE;
 
   // offer_blocked offers the next view's first beat, which must wait
@@ -260,9 +266,28 @@ module row_filter_tb;
 
   int ingest_phase = 0;
 
+  // Ingest gaps, each before a beat counted over the plan (view * BEATS +
+  // beat). A gap this long lets the rebin drain its ingest buffer, so all
+  // eight credits are free and the beats of the burst after it must each be
+  // taken in the cycle in which they are offered.
+  localparam int INGEST_GAP_CYCLES = 2500;
+  localparam int INGEST_BURST      = 8;
+
+  // A burst that crosses the middle of a view
+  localparam int HALF_VIEW_GAP_BEAT = BEATS / 2 - 4;
+
+  longint ingest_gaps [$];
+  int     gap_left   = 0;
+  int     burst_left = 0;
+  bit     bursting   = 1'b0;
+
   // A beat whose in_valid has just been driven is taken at the next rising
   // edge if in_ready is high now.
   task automatic monitor_ingest();
+    if (bursting && in_valid && !in_ready) begin
+      fail($sformatf("ingest beat %0d of view %0d refused in a burst after a gap, with every credit free",
+                     ingest_beat, ingest_view));
+    end
     if (in_valid && in_ready) begin
       if (core_quiet && quiet_faults < 10) begin
         quiet_faults++;
@@ -287,13 +312,20 @@ module row_filter_tb;
   endtask
 
   task automatic drive_ingest();
+    bit planned;
     bit offering;
     bit send;
 
     if ((cycle & 63) == 0) begin
       ingest_phase = $urandom_range(3);
     end
-    offering = ingest_view < ingest_plan.size() || offer_blocked;
+    if (gap_left == 0 && ingest_gaps.size() > 0
+        && longint'(ingest_view) * BEATS + ingest_beat == ingest_gaps[0]) begin
+      ingest_gaps.pop_front();
+      gap_left = INGEST_GAP_CYCLES;
+    end
+    planned = ingest_view < ingest_plan.size() && ingest_beat < ingest_limit;
+    offering = planned || offer_blocked;
     case (ingest_mode)
       RANDOM: begin
         case (ingest_phase)
@@ -305,6 +337,18 @@ module row_filter_tb;
       end
       default: send = 1'b1;
     endcase
+    bursting = 1'b0;
+    if (gap_left > 0) begin
+      send = 1'b0;
+      gap_left--;
+      if (gap_left == 0) begin
+        burst_left = INGEST_BURST;
+      end
+    end else if (burst_left > 0) begin
+      send = 1'b1;
+      bursting = planned;
+      burst_left--;
+    end
     in_valid = offering && send;
     if (ingest_view < ingest_plan.size()) begin
       in_data = ingest_word(ingest_plan[ingest_view], ingest_beat);
@@ -849,7 +893,11 @@ module row_filter_tb;
 
   // Two views back to back at full rate, with reg_clk at its real period,
   // give the figures and the power activity. A register-port reset meets
-  // the second view, and window writes meet its tail.
+  // the second view, and window writes meet its tail. The second view runs
+  // on with CTRL.hold at 1, and its ingest pauses twice: before a burst
+  // across its middle, and before its last four beats, after which the
+  // next view must wait. The last four beats leave credits free, so only
+  // the view boundary keeps the next view out.
   task automatic run_sustained_views();
     logic [31:0] pair_time;
     int rounds;
@@ -859,6 +907,8 @@ module row_filter_tb;
     repeat (4) @(posedge reg_clk);
     add_view(VIEW_A, EXPECT_A_SPREAD5);
     add_view(VIEW_B, EXPECT_B_SPREAD5);
+    ingest_gaps.push_back(longint'(BEATS) + HALF_VIEW_GAP_BEAT);
+    ingest_gaps.push_back(longint'(2 * BEATS) - 4);
     write_hold(1'b0);
 
     // register-port reset in the second view
@@ -1010,8 +1060,44 @@ module row_filter_tb;
     core_quiet = 1'b0;
     offer_blocked = 1'b0;
     add_view(VIEW_A, EXPECT_A_SPREAD5);
+    ingest_limit = PAIR_WAIT_ROWS * BEATS_PER_ROW;
     write_hold(1'b0);
     wait_output_beats(0, 2 * BEATS_PER_ROW);
+    check_pair_wait();
+  endtask
+
+  // ==========================================================================
+  // A pair that waits for room in the line window
+  // ==========================================================================
+
+  // With the spread 5 table (offsets -3 to 2) row 8 needs lines 5 to 11, so
+  // pair 6 on lane 2 (lines 12 and 13) has no room in the eight-line window
+  // until row 8 is complete, and row 9 needs it. Ingest stops after row 17,
+  // so pair 6 has its rows (up to 16) and pair 7 lacks row 18. A stall early
+  // in row 8, more than nine beats before its end, then keeps pair 6 waiting
+  // in its lane, and PAIRTIME must count the wait.
+  task automatic check_pair_wait();
+    logic [31:0] pair_time;
+    logic [31:0] later_time;
+
+    wait_output_beats(0, PAIR_WAIT_ROW * BEATS_PER_ROW + 32);
+    ready_mode = HELD_LOW;
+    repeat (PAIR_STALL_CYCLES) @(posedge clk);
+    ready_mode = FULL_RATE;
+    wait_output_beats(0, (PAIR_WAIT_ROW + 1) * BEATS_PER_ROW + 16);
+    ingest_limit = BEATS;
+    reg_read_word(ADDRESS_PAIRTIME, pair_time);
+    note($sformatf("PAIRTIME %0d after a stall of %0d cycles", pair_time, PAIR_STALL_CYCLES));
+    if (pair_time[31:16] !== 16'h0 || pair_time[15:0] < PAIR_STALL_CYCLES) begin
+      fail($sformatf("PAIRTIME %h after a stall of %0d cycles", pair_time, PAIR_STALL_CYCLES));
+    end
+
+    // longest time kept once pair 7, which row 11 needs, has finished
+    wait_output_beats(0, (PAIR_WAIT_ROW + 3) * BEATS_PER_ROW + 16);
+    reg_read_word(ADDRESS_PAIRTIME, later_time);
+    if (later_time < pair_time) begin
+      fail($sformatf("PAIRTIME fell from %h to %h", pair_time, later_time));
+    end
   endtask
 
   // ==========================================================================
