@@ -14,11 +14,13 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Cells are drawn only at a quarter of a micron to the pixel or finer.
-# Layers, supply nets and tap cells are left out, so that the picture shows
-# the partitions, the top's own cells, the output regions and the pins.
+# Supply nets and tap cells are left out, and on a placed layout the layers
+# too, so that the picture shows the partitions, the top's own cells, the
+# output regions and the pins. A routed layout keeps its signal wires.
+set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] in {ROUTING CUT}} {
+    if {[$layer getType] eq "CUT" || (!$routed && [$layer getType] eq "ROUTING")} {
         lappend options -display_option [list Layers/[$layer getName] false]
     }
 }

@@ -45,10 +45,11 @@ row_filter-grt:       $(TOP_DIR)/5_1_grt.def
 row_filter-route:     $(TOP_DIR)/5_route.def
 row_filter-eco:       $(TOP_DIR)/5_eco.def
 row_filter-final:     $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds
-row_filter-reports:   $(TOP_DIR)/output_budget.txt $(TOP_DIR)/row_filter_feeds.toml
+row_filter-reports:   $(TOP_DIR)/output_budget.txt $(TOP_DIR)/row_filter_feeds.toml \
+	$(BUILD)/filter_lane/filter_lane_feeds.toml $(BUILD)/rebin/rebin_feeds.toml
 row_filter-check:     $(TOP_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
-row_filter-picture:   doc/images/row_filter_placed.png
+row_filter-picture:   doc/images/row_filter_placed.png doc/images/row_filter_routed.png
 
 ifneq ($(wildcard rtl/row_filter.sv),)
 all: row_filter
@@ -99,6 +100,9 @@ $(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/floorplan.sum
 			|| exit 1; \
 	done
 	cp $(TOP_DIR)/2_4_floorplan_pdn.def $@
+
+# The partitions' feed points are read from the top's floorplan.
+$(BUILD)/filter_lane/filter_lane_feeds.toml $(BUILD)/rebin/rebin_feeds.toml: $(TOP_DIR)/2_floorplan.def
 
 $(TOP_DIR)/row_filter_feeds.toml: $(TOP_DIR)/2_floorplan.def $(TOP_FLOW)/floorplan.py
 	$(TOP_ODB_PY) $(TOP_FLOW)/floorplan.py --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -276,6 +280,13 @@ doc/images/row_filter_placed.png: $(TOP_DIR)/3_place.def $(TOP_FLOW)/picture.tcl
 		PICTURE_LEFS="$(abspath $(TOP_LEFS))" $(PICTURE_EXE) -no_init -exit $(TOP_FLOW)/picture.tcl \
 		> $(TOP_DIR)/picture.log 2>&1
 	$(PYTHON) flow/common/shrink_png.py --factor 4 $(TOP_DIR)/placed.png $@
+
+doc/images/row_filter_routed.png: $(TOP_DIR)/6_final.def $(TOP_FLOW)/picture.tcl flow/common/shrink_png.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$(TOP_DIR)/routed.png PICTURE_ROUTED=1 \
+		PICTURE_LEFS="$(abspath $(TOP_LEFS))" $(PICTURE_EXE) -no_init -exit $(TOP_FLOW)/picture.tcl \
+		> $(TOP_DIR)/picture_routed.log 2>&1
+	$(PYTHON) flow/common/shrink_png.py --factor 4 $(TOP_DIR)/routed.png $@
 
 row_filter-clean:
 	rm -rf $(TOP_DIR)
