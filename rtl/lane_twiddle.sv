@@ -110,7 +110,7 @@ module lane_twiddle (
   // Macro inputs
   // --------------------------------------------------------------------------
 
-  // Loads only come while the lane is idle, so a load write never meets a read.
+  // A load write takes the address ahead of a read. Loads are taken only while the block is drained.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_a_enable <= 1'b0;
