@@ -13,16 +13,16 @@ filter_lane,setup_slack_ns,0.004726
 filter_lane,synth_cells,46991
 filter_lane,timed_endpoints,41176
 filter_lane,wire_length_um,514122
-rebin,cell_area_um2,7561.79
+rebin,cell_area_um2,7613.03
 rebin,core_area_um2,43409.9
 rebin,die_area_um2,50826.7
 rebin,excepted_endpoints,19328
 rebin,exceptions,3
-rebin,hold_slack_ns,0.006362
+rebin,hold_slack_ns,0.002031
 rebin,multicycles,3
 rebin,period_ns,0.666667
-rebin,power_mw,222.067
-rebin,setup_slack_ns,-0.002177
+rebin,power_mw,221.416
+rebin,setup_slack_ns,0.007425
 rebin,synth_cells,36505
 rebin,timed_endpoints,53818
-rebin,wire_length_um,1.0168e+06
+rebin,wire_length_um,916944

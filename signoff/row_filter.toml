@@ -54,6 +54,44 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Register port crossing
+# ----------------------------------------------------------------------------
+
+# The four-phase handshake between the register port (reg_clk) and the core
+# (clk): each side's request, acknowledge and status flags pass a two-stage
+# sync_cell in the other domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_core.acknowledge", "u_config_core.ready", "u_config_reg.hold", "u_config_reg.request"]
+reason = "handshake and status flags of the register port, each through a sync_cell"
+
+# Both resets are asynchronous inputs, each the data input of a sync_cell
+# in its own domain. In shift mode the chains only shift.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, synchronized in their own domains"
+
+# The request's fields are held from the rise of the request until its
+# acknowledge returns, and the core takes them on its synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_reg.request_write", "u_config_reg.request_wdata", "u_config_reg.request_target",
+          "u_config_reg.request_index"]
+to     = ["u_config_core.access_write", "u_config_core.access_wdata", "u_config_core.access_target",
+          "u_config_core.access_index"]
+reason = "held request fields, loaded in the core domain on the synchronized request"
+
+# The read data is held from the rise of the acknowledge until the request
+# falls, and the register port takes it on its synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_core.response_data"]
+to     = ["u_config_reg.rdata_q"]
+reason = "held read data, loaded in the register-port domain on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
