@@ -54,12 +54,12 @@ run 28). Runs are named by their record in runs/.
 |     | stalled by ``out_ready`` keeps           |          |                                      |                            |                |
 |     | ``out_valid`` high through the reset.    |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R4  | In the ECO revision 213 ps remain inside | high     | Output register and ready tree in    | output budget of the       | setup met at   |
-|     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 35); ECO   | 55%; hold on   |
-|     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | sign-off                   | out_ready      |
-|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  |                            | -18.7 ps (FF); |
-|     | ps where the output stage was first      |          | as the root, about eight clock-gate  |                            | 65% open       |
-|     | placed.                                  |          | enables in place of the selects,     |                            | (-46.2 ps)     |
+| R4  | In the ECO revision 213 ps remain inside | high     | Output register and ready tree in    | output budget of the       | 55% met        |
+|     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 40); ECO   | (+14.8 ps);    |
+|     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | sign-off                   | 65% open       |
+|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  |                            | (-51.8 ps on   |
+|     | ps where the output stage was first      |          | as the root, about eight clock-gate  |                            | out_ready)     |
+|     | placed.                                  |          | enables in place of the selects,     |                            |                |
 |     |                                          |          | SLVT allowed on the ready cone.      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R5  | ``rst_n`` falls and the synchronizer     | medium   | A domain is in reset while its       | top bench, registers,      | passes         |
@@ -94,9 +94,9 @@ run 28). Runs are named by their record in runs/.
 |     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | rebin 1.07%)               | open at the top|
 |     | against a share of 1.5%.                 |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 31), | passes         |
-|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 75.1 ps, insertion    |                |
-|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 628.3 ps                   |                |
+| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 41), | passes         |
+|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 50.9 ps, insertion    |                |
+|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 572.5 ps                   |                |
 |     | 650 ps.                                  |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R11 | The top grid used M8 and M9, above the   | medium   | The top grid and its supply pins end | floorplan check of the     | layer passes,  |

@@ -21,7 +21,7 @@ Item                        Value
 ==========================  ===========================================================
 Outline                     743.040 x 371.520 um, 2:1 (run 16)
 Memories                    101 SRAM macros of the ASAP7 kit
-Cells                       293,787 placed (run 20)
+Cells                       294,452 placed (run 41)
 Core clock                  ``clk``, 1.5 GHz
 Register clock              ``reg_clk``, 250 MHz, asynchronous to ``clk``
 Supply                      0.7 V typical, one domain (VDD, VSS)
@@ -60,10 +60,37 @@ File                        Levels        Contents
 ==========================  ============  ==============================================================
 
 The top's netlist holds its own cells, with the four lanes and the rebin as
-instances. No target yet gathers the views of a revision in one folder, and
-the top's own abstract and timing models are not yet built. The ECO
-revision's pin plan is chosen with ``OUTPUT_PINS_EDGE=north``, which builds
-into the same folder.
+instances. ``make handoff``, which ``make`` also runs, gathers the views of
+the base revision for the chip top in ``build/handoff/base/``, as listed
+below.
+
+==========================  ==============================================================
+File                        Contents
+==========================  ==============================================================
+``row_filter.gds``          layout of the whole block, partitions merged
+``row_filter.lef``          abstract of the block, supply pins on M7
+``row_filter_slow.lib``     timing model at SS for setup, from the routed top and the
+                            partitions' slow models
+``row_filter_fast.lib``     timing model at FF for hold
+``row_filter_typical.lib``  timing model at the typical corner
+``row_filter.v``            netlist of all three levels, the partitions' modules first
+``row_filter.spef``         parasitics of the top's own nets
+``filter_lane.spef``        parasitics of a lane, read once for each of ``u_lane0`` to
+                            ``u_lane3``
+``rebin.spef``              parasitics of the rebin, read for ``u_rebin``
+``row_filter_func.sdc``     functional constraints as the router wrote them after reading
+                            them on the routed layout, output stream at 55%
+``row_filter_shift.sdc``    scan shift constraints, written in the same way
+==========================  ==============================================================
+
+Each timing model was written in a session with its corner alone loaded,
+from the functional constraints without the driving cells, so that the
+clock port's driver is not counted into the arcs. The port delays of the
+written constraints refer to the register whose clock arrival stands for
+the mean (``-reference_pin``). A flat analysis of the block reads the
+netlist, the top's SPEF, and each partition's SPEF with ``read_spef -path``
+for its instance. The ECO revision's pin plan is chosen with
+``OUTPUT_PINS_EDGE=north``; its views are not built yet.
 
 The SRAM macros of the kit have a typical-corner view only. Timing through
 them carries a 10% derate, and the arcs of the timing models that pass

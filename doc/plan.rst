@@ -10,8 +10,8 @@ resamples each view onto filtering lines tangent to the helix, ramp-filters
 the lines and maps them back onto detector rows for the backprojector. A view
 has 256 rows of 1,024 channels. The chip carries two instances, and each
 filters alternate views. The block is built in ASAP7 for a core clock of
-1.5 GHz (period 666.667 ps), with 101 SRAM macros and 293,787 placed cells
-(run 20). Its ports, registers and bit-exact function are defined in the
+1.5 GHz (period 666.667 ps), with 101 SRAM macros and 294,452 placed cells
+(run 41). Its ports, registers and bit-exact function are defined in the
 interface specification, which this plan follows.
 
 Data passes through the block in four steps.
@@ -74,8 +74,8 @@ rebin         50,000       not recorded  54,773       27
 filter_lane   65,000 each  47,010        56,376 each  28 (placed at sign-off)
 ============  ===========  ============  ===========  ==============================
 
-The whole block holds 293,787 placed cells (run 20, which counted four lanes,
-the rebin at 55,064 and the top at 13,219 on the layouts of that time),
+The whole block holds 294,452 placed cells (run 41, which counted four lanes
+at 56,376, the rebin at 56,189 and the top at 12,759),
 against the estimate of about 330,000. The block is smaller than estimated
 even with ``BUTTERFLIES`` at its largest value, and no logic was added to
 reach the estimate.
@@ -507,7 +507,7 @@ each scan flop at the area of its plain twin, as the outline was sized
 Level          Macros                     Outline                 Utilization  Run
 =============  =========================  ======================  ===========  ============
 filter_lane    19 x 256x64                192.132 x 172.800 um    62.0%        04, 11
-rebin          16 x 256x64, 9 x 256x128   141.966 x 358.020 um    58.7%        05, 11
+rebin          16 x 256x64, 9 x 256x128   141.966 x 358.020 um    58.9%        05, 11, 39
 row_filter     none                       743.040 x 371.520 um    68%          16
 =============  =========================  ======================  ===========  ============
 
@@ -519,7 +519,7 @@ utilization, partitions included.
 The rebin is as tall as the two lanes and the channel between them. Its core
 can't be narrower than its memory columns with their tap channels
 (139.76 um), and that width already exceeds what its area needs at 60%, so
-it starts at 58.7%. Its 25 memories take three quarters of the core, and its
+it starts at 58.9%. Its 25 memories take three quarters of the core, and its
 logic stands in narrow strips between the columns (run 27).
 
 The outline follows from the lane stack and the 2:1 aspect, not from the
@@ -610,10 +610,16 @@ butterflies, crossbars and address generator fill the band, about 87 um
 high in the built lane, and the lane-bus pins are on the band's east edge,
 facing the rebin.
 
-In the rebin, the row banks stand on the west side near the ingest entry and
-the filtered-line window on the east side near the output exit, each as
-mirrored columns whose pins face a shared channel. The offset table lies
-between them with the interpolators.
+In the rebin, the row banks stand in two columns on the west side near the
+ingest entry and the filtered-line window in two columns on the east side
+near the output exit. Both columns of a group face the logic between the
+groups, and the offset table stands between them at the north end.
+
+The registers of each lane's result bus, its ``result_ready`` and its
+``pair_ready`` are held in a band 4 um wide beside the lane's pins, against
+the inner memory column that the bus crosses. Placed freely, they were drawn
+towards the line writer, which serves all four lanes, and one of them stood
+180 um from its pin.
 
 8.5 Layers
 ----------
@@ -622,6 +628,28 @@ Partitions route and carry power on M1 to M6, with their supply pins on M6.
 The top routes on M1 to M7, with its supply pins on M7, so M8 and M9 stay
 free for the chip. M7 is vertical, so the top crosses a partition only from
 north to south, and every east-west route of the top uses a channel.
+
+8.6 RTL freeze
+--------------
+
+The RTL is frozen from commit 1da9b94, its last change. A later RTL
+change needs a reason from a report, a review or a failing test, given in
+its commit message and in runs/. The outline below follows from the
+synthesized areas, the specification's starting utilizations and the
+channels of at most 12 um, as derived in section 8.1.
+
+The frozen outline is given in the following table.
+
+=====================================  ===============================
+Quantity                               Value
+=====================================  ===============================
+Die width                              743.040 um
+Die height                             371.520 um
+Die area                               276,054 um2
+filter_lane outline, utilization       192.132 x 172.800 um, 62.0%
+rebin outline, utilization             141.966 x 358.020 um, 58.9%
+Widest channel between partitions      11.982 um
+=====================================  ===============================
 
 9. Power
 ========
@@ -783,9 +811,15 @@ place of about 200 multiplexer selects, SLVT cells are allowed on the ready
 cone, and the base flow reports the ``out_*`` paths against 65% from the
 first placement.
 
-On the routed top of run 31 the ready path has 36.7 ps to spare at 55% and
-misses 65% by 29.9 ps, and ``out_data`` has 80.3 ps at 55% and 13.6 ps at
-65%.
+The layout stages up to detailed routing aim the output stream at 65%. A
+last repair on the routed wires is timed at the base revision's 55%, since
+the ready enables need hold delay at the fast corner that 65% has no room
+for. On the routed top of run 40 the ready path has 14.8 ps to spare at 55%
+and misses 65% by 51.8 ps, and ``out_data`` has 89.4 ps at 55% and 22.7 ps
+at 65%. The gates' clock pins sit one gate delay ahead of their registers,
+and their branch of the tree scales less between the corners than that of
+the register that the port budget counts from, so the window between setup
+at 65% and hold at the fast corner is closed on the enables (run 40).
 
 10.4 Partition ports
 --------------------
@@ -836,7 +870,7 @@ after the reset ends.
 The top-level bench has one run, ``+test=workload``, because the design
 simulates at about 15,000 cycles a second and every further run would load
 the three memories and fill the pipeline again. The run keeps within the
-40 s budget of the sign-off bench at about 33 s. It passes through the phases
+40 s budget of the sign-off bench at about 23 s (run 42). It passes through the phases
 below in order, and sign-off takes the power activity from the two sustained
 views alone.
 
@@ -849,12 +883,16 @@ spread limit      a table of spread 6 rejected without a hang, then spread 5 tak
 workload          two views at full rate on both streams, back to back without a gap, with
                   different data and an offset table of both signs and spread 5, and a kernel whose
                   bin 1,024 differs from its neighbours, printing both figures; a register-port
-                  reset in mid-traffic during the second view
+                  reset in mid-traffic during the second view; two ingest pauses in the second
+                  view, after which the beats must be taken back to back while the ingest buffer
+                  has room
 reload            hold at a view boundary, reload of the offset table and the kernel, a third view
                   with gaps on ``in_valid``, random ``out_ready`` and window writes during traffic
 core reset        core reset alone in mid-traffic with ``out_ready`` low, accesses during and just
                   after it, dispatch held until all three memories are loaded again, an illegal
-                  table kept through a reset
+                  table kept through a reset; in the last view an output stall of 8,000 cycles
+                  that holds a pair back from the line window, after which PAIRTIME must count the
+                  wait and never fall
 ================  ==================================================================================
 
 The workload run goes on into its second view without a gap, so that the view

@@ -42,3 +42,10 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 35,row_filter,detailed route (current views),3.5,0.0,-18.7,,0,2010.3,0.68,76d166b
 36,row_filter,detailed route (repair at 55% from the tree),-26.5,-954.6,-8.4,,0,,0.68,uncommitted
 37,all levels,clean build (CI),-46.2,,-18.7,,0,,,1f4e037
+38,filter_lane,routed repair (rebuild),8.5,0.0,10.6,,0,7868.8,0.66,eb00801
+38,rebin,routed repair (rebuild),-0.4,-0.4,8.8,57,0,7547.6,0.64,eb00801
+38,row_filter,detailed route (rebuild; setup at 65%),-46.2,-5207.3,-18.7,,0,2010.3,0.68,eb00801
+39,rebin,routed repair (port registers by region),6.6,0.0,3.8,57,0,7598.9,0.64,b48e68a
+40,row_filter,routed repair at 55%,8.1,0.0,5.0,,0,2059.2,0.68,e76777a
+40,row_filter,sign-off slack,13.2,,4.7,,,,,e76777a
+41,all levels,flat timing (func; slow setup; fast hold),4.6,0.0,2.0,,,,,e76777a
