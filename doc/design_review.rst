@@ -27,8 +27,8 @@ and its status. The top bench has one run in five phases (registers, spread
 limit, workload, reload and core reset), named as in the plan, section 12.1.
 The lane bench has the runs pairs and resets, the rebin bench the runs views
 and resets. Every bench passes the sign-off command's lock, design and bench
-checks at its level, and the lane passes its whole sign-off (SIGNOFF PASS,
-run 28). Runs are named by their record in runs/.
+checks at its level, and both partitions pass their whole sign-off
+(SIGNOFF PASS, run 42). Runs are named by their record in runs/.
 
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | ID  | Failing case                             | Severity | Fix                                  | Covered by                 | Status         |
@@ -70,9 +70,9 @@ run 28). Runs are named by their record in runs/.
 |     | register-side reset.                     |          | specification states the outcome of  |                            |                |
 |     |                                          |          | an access that meets a reset.        |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R6  | With ``scan_en`` held at 1 the timer     | medium   | The flow's constraints leave         | sign-off hold in shift     | passes at both |
-|     | passes no clock edge through an ASAP7    |          | ``scan_en`` free, and only the       | mode at FF (runs 28 and    | partitions,    |
-|     | clock gate, so the gated registers go    |          | sign-off constraints hold it by case | 34)                        | open at the top|
+| R6  | With ``scan_en`` held at 1 the timer     | medium   | The flow's constraints leave         | sign-off hold in shift     | passes         |
+|     | passes no clock edge through an ASAP7    |          | ``scan_en`` free, and only the       | mode at FF (run 42, every  |                |
+|     | clock gate, so the gated registers go    |          | sign-off constraints hold it by case | level)                     |                |
 |     | untimed in shift mode and get no hold    |          | analysis.                            |                            |                |
 |     | repair. A chain link with 40 ps of skew  |          |                                      |                            |                |
 |     | then fails hold at FF.                   |          |                                      |                            |                |
@@ -89,9 +89,9 @@ run 28). Runs are named by their record in runs/.
 |     |                                          |          | mirror pairs on banks free of        |                            |                |
 |     |                                          |          | conflicts.                           |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R9  | 150 mW over a 190 um lane is 4.2 W/mm2,  | medium   | Strap and feed pitches are derived   | sign-off IR drop (run 28:  | passes at both |
-|     | and a bank macro alone draws 4.3 W/mm2.  |          | from 4.3 W/mm2.                      | lane 1.41%; run 34:        | partitions,    |
-|     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | rebin 1.07%)               | open at the top|
+| R9  | 150 mW over a 190 um lane is 4.2 W/mm2,  | medium   | Strap and feed pitches are derived   | sign-off IR drop (run 42:  | passes         |
+|     | and a bank macro alone draws 4.3 W/mm2.  |          | from 4.3 W/mm2.                      | lane 1.41%, rebin 1.04%,   |                |
+|     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | top 0.59%)                 |                |
 |     | against a share of 1.5%.                 |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 41), | passes         |
@@ -99,10 +99,10 @@ run 28). Runs are named by their record in runs/.
 |     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 572.5 ps                   |                |
 |     | 650 ps.                                  |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R11 | The top grid used M8 and M9, above the   | medium   | The top grid and its supply pins end | floorplan check of the     | layer passes,  |
-|     | top's layer limit of M7, and took them   |          | at M7. Sign-off feeds it at stated   | routing layer (run 11);    | drop open      |
+| R11 | The top grid used M8 and M9, above the   | medium   | The top grid and its supply pins end | floorplan check of the     | passes         |
+|     | top's layer limit of M7, and took them   |          | at M7. Sign-off feeds it at stated   | routing layer (run 11);    |                |
 |     | from the chip over the whole block.      |          | points where the chip's M8 straps    | sign-off IR drop at the    |                |
-|     |                                          |          | would cross.                         | top                        |                |
+|     |                                          |          | would cross.                         | top (run 42, 0.59%)        |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | S1  | A core reset leaves ``CTRL.hold`` at 0,  | high     | Every core reset clears the valid    | top bench, core reset      | passes         |
 |     | so dispatch restarts on the SRAM         |          | bits of all three memories, and      |                            |                |

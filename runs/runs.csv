@@ -49,3 +49,6 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 40,row_filter,routed repair at 55%,8.1,0.0,5.0,,0,2059.2,0.68,e76777a
 40,row_filter,sign-off slack,13.2,,4.7,,,,,e76777a
 41,all levels,flat timing (func; slow setup; fast hold),4.6,0.0,2.0,,,,,e76777a
+42,filter_lane,sign-off (SIGNOFF PASS),4.7,,9.9,,0,7880.5,0.66,b043efa
+42,rebin,sign-off (SIGNOFF PASS),7.4,,2.0,,0,7613.0,0.73,b043efa
+42,row_filter,sign-off (drc fails: 8 markers inside the lanes),13.2,,4.7,,8,2059.2,,b043efa

@@ -26,3 +26,21 @@ rebin,setup_slack_ns,0.007425
 rebin,synth_cells,36505
 rebin,timed_endpoints,53818
 rebin,wire_length_um,916944
+row_filter,bench_pair_cycles,6098
+row_filter,bench_view_cycles,201804
+row_filter,bench_workload_from_ns,36653
+row_filter,bench_workload_to_ns,301164
+row_filter,cell_area_um2,2059.16
+row_filter,core_area_um2,273651
+row_filter,die_area_um2,276054
+row_filter,excepted_endpoints,6917
+row_filter,exceptions,14
+row_filter,hold_slack_ns,0.004725
+row_filter,max_delays_ns,10.6667
+row_filter,multicycles,29
+row_filter,period_ns,0.666667
+row_filter,power_mw,4.64951
+row_filter,setup_slack_ns,0.013195
+row_filter,synth_cells,6537
+row_filter,timed_endpoints,19169
+row_filter,wire_length_um,280088

@@ -9,7 +9,7 @@ built in ASAP7 for a 1.5 GHz core clock, with a 250 MHz register port, 101
 SRAM macros and three levels: the top `row_filter`, the `rebin` partition and
 four copies of the `filter_lane` partition.
 
-![Placed top level with the four lanes, the rebin and the output corner](doc/images/row_filter_placed.png)
+![Routed top level with the four lanes, the rebin and the output corner](doc/images/row_filter_routed.png)
 
 The specification and plan are in [doc/plan.rst](doc/plan.rst), the ports,
 registers and bit-exact function in [doc/interface.rst](doc/interface.rst),
@@ -25,26 +25,33 @@ typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at 1.5 GHz, SS, 5% OCV, filter_lane | >= 0 | +4.7 ps, SIGNOFF PASS | 28, 996ff93 |
-| Setup, rebin (sign-off) | >= 0 | -2.2 ps on one input path | 34, 996ff93 |
-| Setup, row_filter at the base budgets (routed, flow's extraction) | >= 0 | +3.5 ps | 35, 76d166b |
-| Hold at FF, filter_lane and rebin (sign-off) | >= 0 | +9.9 ps, +6.4 ps | 28, 34 |
-| Hold at FF, row_filter (flow) | >= 0 | -18.7 ps, out_ready into the output clock gates | 35, 76d166b |
-| Output and ready budget, base revision | 55% | out_data +20.5 ps, out_ready +64.5 ps | 35, 76d166b |
-| Output and ready budget, ECO revision (timed on the base layout) | 65% | out_data -46.2 ps, out_ready -2.2 ps | 35, 76d166b |
-| Core skew, flat across the levels | <= 120 ps | 72.5 ps | 37, 1f4e037 |
-| Insertion delay, flat | < 650 ps | 599.9 ps | 37, 1f4e037 |
-| SLVT share of all cells | <= 28% | 11.2% | 37, 1f4e037 |
+| Setup at 1.5 GHz, SS, 5% OCV, filter_lane (sign-off) | >= 0 | +4.7 ps, SIGNOFF PASS | 42, b043efa |
+| Setup, rebin (sign-off) | >= 0 | +7.4 ps, SIGNOFF PASS | 42, b043efa |
+| Setup, row_filter on the partitions' views (sign-off) | >= 0 | +13.2 ps | 42, b043efa |
+| Hold at FF, filter_lane, rebin, row_filter (sign-off) | >= 0 | +9.9 ps, +2.0 ps, +4.7 ps | 42, b043efa |
+| Setup and hold, flat across the levels | >= 0 | +4.6 ps, +2.0 ps | 41, e76777a |
+| Output and ready budget, base revision | 55% | out_data +89.4 ps, out_ready +14.8 ps | 40, 2866b7f |
+| Output and ready budget, ECO revision (timed on the base layout) | 65% | out_data +22.7 ps, out_ready -51.8 ps | 40, 2866b7f |
+| Core skew, flat across the levels | <= 120 ps | 50.9 ps | 41, e76777a |
+| Insertion delay, flat | < 650 ps | 572.5 ps | 41, e76777a |
+| SLVT share of all cells | <= 28% | 11.4% | 41, e76777a |
 | Channels between partitions | <= 12 um | 11.982 um | 16, 87a57f3 |
-| Static IR drop, partition share | <= 1.5% | lane 1.41%, rebin 1.07% | 28, 34 |
+| Static IR drop, share of each level | <= 1.5% | lane 1.41%, rebin 1.04%, top 0.59% | 42, b043efa |
 | Pair time of a lane | <= 6,700 cycles | 6,098 | bench, 12c728f |
 | View time | about 215,000 cycles | 201,804 | bench, 12c728f |
-| Placed cells, whole block | about 330,000 | 293,737 | 37, 1f4e037 |
+| Placed cells, whole block | about 330,000 | 294,452 | 41, e76777a |
 
 The block holds fewer cells than the specification's estimate of 330,000
 with the sizing parameter at its largest value (four butterflies a lane). A
 lane synthesizes to 47,010 cells where 65,000 were estimated. No logic was
 added to reach the estimate.
+
+## RTL freeze
+
+The RTL is frozen from commit 1da9b94, the last change to `rtl/`, with an
+outline of 743.040 x 371.520 um (276,054 um2) derived in section 8 of the
+plan. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Status
 
@@ -54,46 +61,58 @@ describes the repository at the commit that last changed it.
 Closed:
 
 - Specification, reference model, RTL of all three levels, a testbench for
-  each level and the case generator. The benches pass on the RTL, coverage
-  passes at every level, and the mutant bars are met at both partitions.
-- Every level synthesized, placed, clock-tree built and routed at full size
-  with no router violation, with the GDS of each level.
-- filter_lane signed off: SIGNOFF PASS in both modes (run 28).
-- rebin: every layout, drop and deck check of its sign-off passes (run 34).
-- Equivalence of each level's final netlist with its RTL (run 24), the scan
-  shift of every chain, the four-state reset check and the SLVT share
-  (run 20).
+  each level and the case generator. The benches pass on the RTL and the
+  netlists, coverage passes at every level, and every level meets its
+  mutant bars (the top 26 of 30 and 17 of 20 in control logic, run 42).
+- Every level synthesized, placed, clock-tree built, routed and repaired on
+  its routed wires at full size, with no router violation, and taken to GDS.
+- filter_lane and rebin: SIGNOFF PASS in both modes (run 42), with the
+  lane's DRC fault below.
+- row_filter: every sign-off check passes in both modes except DRC
+  (run 42).
+- The project's own checks on the final layouts (runs 41 and 42): flat
+  timing across the levels in both modes at both corners, flat skew and
+  insertion delay, the scan shift of all 31 chains, the four-state reset
+  check, the SLVT share, the equivalence of each level's final netlist with
+  its RTL, and the floorplan and scan targets in CI.
+- The hand-off views of the base revision, built by `make` (see the
+  integration notes).
+- RTL freeze with the outline stated above.
 
 Open:
 
-- rebin: one input path of lane 1's result bus is 2.2 ps short at sign-off
-  (run 34).
-- row_filter: on the current partition views the routed top meets setup at
-  the base revision's budgets but fails hold at the fast corner by 18.7 ps
-  on out_ready into the output clock gates, whose clock the tree delays
-  (run 35). Runs 29 to 33 met both on an earlier snapshot of the views. The
-  top has not had a whole sign-off run.
-- The ECO revision's 65% budget is missed on the base layout by 46.2 ps on
-  out_data and 2.2 ps on out_ready (run 35); the ECO revision must close it
-  without touching the frozen clock tree.
-- The top bench catches 25 of 30 drawn mutants, one short of its bar.
+- row_filter DRC: 8 markers of M4 spacing (27 nm against 40 nm) in the
+  windows that the deck sampled, all inside the lanes where a V4 via lands
+  beside the end of a routed M4 wire at a bank macro's pins (run 42). The
+  lane's own sign-off passed because its sampled windows did not meet
+  them, so the lane's layout carries the same fault. Nothing is signed off
+  at the top level.
+- The ECO revision's 65% budget is missed on the base layout by 51.8 ps on
+  `out_ready` into the output clock gates (out_data meets it by 22.7 ps,
+  run 40). The hold delay that the base revision needs at the fast corner
+  on those enables costs about 2.5 times as much at the slow corner, and the
+  gates' clock branch scales differently between the corners from the
+  reference register's, so no delay on the enable alone meets 65%. The fix
+  lies in the gates' clock branch, which the ECO revision may not change.
 - The four-state reset check cannot show that `reg_rst_n` reaches `reg_ack`,
   because the register port's state machine leaves an unknown state through
   its default branch (run 20).
-- The ECO revision, the hand-off views of both revisions, the power and drop
-  of the top, and the RTL freeze.
+- The ECO revision itself and its hand-off views.
 
 Each open item with its figure stands in [signoff/pending](signoff/pending).
-Nothing is signed off at the top level yet.
 
 ## Building
 
 `make` builds every level from the RTL to its routed database and GDS under
-`build/`; `make LEVEL-STAGE` builds one stage (for example
-`make filter_lane-place`). `make checks` runs the project's own checks,
-`make equiv` the equivalence of each level, and `python3 tests/make_cases.py`
-regenerates the test cases from the model. `.ci/run` is the continuous
-integration script.
+`build/`, and the hand-off views of the base revision under
+`build/handoff/base/` (see the integration notes); `make LEVEL-STAGE` builds
+one stage (for example `make filter_lane-place`). `make signoff` builds
+everything and then runs the sign-off command at every level, the project's
+own checks, the flat clock and timing checks and the equivalence of each
+level, and fails if any of them fails. `make checks` runs the scan shift,
+four-state reset and SLVT checks alone, `make equiv` the equivalence of each
+level, and `python3 tests/make_cases.py` regenerates the test cases from the
+model. `.ci/run` is the continuous integration script.
 
 The build needs OpenROAD-flow-scripts with its ASAP7 platform, the `signoff`
 command (the project's sign-off), Verilator, KLayout, Python 3 with NumPy,
