@@ -56,21 +56,22 @@ deck sampled out of 2,850.
   fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (472.20, 53.57) in row_filter,
        (472.18, 53.57) in row_filter, (270.74, 15.17) in row_filter and 5 more; stock blocks have none
 
-Every marker lies inside a lane, at the lane's own x = 174.356 um, where
-the fourth R0 bank macro of a row has its pins. A routed M4 wire ends at
-one pin, and a V4 via from M5 lands 27 nm beyond that end to reach the
-next pin down, its M4 enclosure overlapping the first wire's track by
-12 nm. In the lane's GDS:
+Every marker lies inside a lane, at the lane's own x = 174.356 um, the
+pin edge of the R0 bank macro at the east end of each bank row. A routed
+M4 signal wire ends at one pin, and 27 nm beyond its end lies the M4
+enclosure of a V4 via that joins an M5 supply strap to the macro's M4
+supply stripe. The core grid's M5 straps run over the macros at a pitch of
+5.4 um, and at that macro a VDD and VSS pair stands right over the pin
+edge. In the lane's GDS:
 
 ::
 
-  M4 wire       (167.136, 2.304) to (174.356, 2.328)
-  VIA45 M4      (174.383, 2.292) to (174.429, 2.316)
+  M4 signal wire    (167.136, 2.304) to (174.356, 2.328)
+  M5 VDD strap      (174.312, 1.488) to (174.432, 171.696)
+  VIA45 M4          (174.383, 2.292) to (174.429, 2.316)
 
 The router reported no violation on the lane, and the windows that the
 lane's own sign-off sampled did not meet these places, so the lane passed.
 The fault is in the lane's layout and is open as
-``row_filter:drc:rule/M4.S.2``. The planned fix keeps M5 off the pin strip
-of each macro, so that every pin is reached on M4 from the channel, and
-takes the lane and the rebin, whose macros have the same pins, through
-routing and sign-off again.
+``row_filter:drc:rule/M4.S.2``. Run 43 tried a strap offset clear of
+every memory pin edge.

@@ -52,3 +52,4 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 42,filter_lane,sign-off (SIGNOFF PASS),4.7,,9.9,,0,7880.5,0.66,b043efa
 42,rebin,sign-off (SIGNOFF PASS),7.4,,2.0,,0,7613.0,0.73,b043efa
 42,row_filter,sign-off (drc fails: 8 markers inside the lanes),13.2,,4.7,,8,2059.2,,b043efa
+43,filter_lane+rebin,routed repair (M5 strap offset trial; not kept),-2.9,-2.9,2.0,77,0,,,uncommitted
