@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 39: rebin, lane bus registers by region
-==========================================
+===========================================
 
 Run 34 left one setup miss at the rebin's sign-off, 2.2 ps on lane 1's
 result bus from ``result_data1[98]`` into ``result_data_q[290]``. A rebuild

@@ -1,6 +1,6 @@
-==============================
+===============================
 Run 41: flat timing, all levels
-==============================
+===============================
 
 ``make row_filter-flat-timing`` (``scripts/flat_timing.tcl``) links the
 top's routed netlist with each partition's final netlist, reads the top's

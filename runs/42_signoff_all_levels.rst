@@ -1,6 +1,6 @@
-===================================
+===============================
 Run 42: sign-off of every level
-===================================
+===============================
 
 Every level was signed off in both modes on the layouts of runs 39 and 40
 (commit b043efa), each whole run with ``--record``. The

@@ -1,6 +1,6 @@
-=================================================
+================================================
 Run 43: partition M5 straps clear of memory pins
-=================================================
+================================================
 
 Run 42 traced the top's DRC markers to the partitions' M5 supply straps,
 which the core grid lays at a fixed offset of 0.3 um and a pitch of 5.4 um
@@ -25,17 +25,18 @@ longer closed. The buffers that the repair stage puts back on bare ports
 after the repair cost 16 configuration inputs about 28 ps, and the round
 after them was undone for too little gain. Putting the port buffers back
 ahead of the repair instead made both of its rounds worse after routing
-(setup -136 ps, 197 hold buffers) and left the first state.
+(setup -136 ps, 197 hold buffers) and left the first state. The table gives
+the run 39 layout and both orders on the new straps.
 
-==============================  ==========  ==============  ==============
-Figure, flow after the repair   Run 39      Offset, buffers  Offset, buffers
-                                            after repair     before repair
-==============================  ==========  ==============  ==============
-filter_lane setup, slow         +8.5 ps     +8.5 ps         +8.5 ps
-filter_lane hold, fast          +10.6 ps    +8.3 ps         +2.0 ps
-rebin setup, slow               +6.6 ps     -22.4 ps        -2.9 ps
-rebin hold, fast                +3.8 ps     +7.4 ps         +2.9 ps
-==============================  ==========  ==============  ==============
+==============================  ==========  =================  =================
+Figure, flow after the repair   Run 39      Buffers after      Buffers before
+                                            the repair         the repair
+==============================  ==========  =================  =================
+filter_lane setup, slow         +8.5 ps     +8.5 ps            +8.5 ps
+filter_lane hold, fast          +10.6 ps    +8.3 ps            +2.0 ps
+rebin setup, slow               +6.6 ps     -22.4 ps           -2.9 ps
+rebin hold, fast                +3.8 ps     +7.4 ps            +2.9 ps
+==============================  ==========  =================  =================
 
 The top, built on the last of these, met setup by 7.7 ps and hold by 2.7 ps
 in the flow. None of these layouts was signed off. The change was not kept,

@@ -82,11 +82,14 @@ Closed:
 Open:
 
 - row_filter DRC: 8 markers of M4 spacing (27 nm against 40 nm) in the
-  windows that the deck sampled, all inside the lanes where a V4 via lands
-  beside the end of a routed M4 wire at a bank macro's pins (run 42). The
+  windows that the deck sampled, all inside the lanes where a supply via
+  lands beside the end of a routed M4 wire at a bank macro's pins (run 42). The
   lane's own sign-off passed because its sampled windows did not meet
-  them, so the lane's layout carries the same fault. Nothing is signed off
-  at the top level.
+  them, so the lane's layout carries the same fault. An M5 supply strap
+  pair stands over that macro's pin edge; a strap offset clear of every
+  memory pin edge mended the geometry but left the rebin's routed repair
+  short of timing (run 43), and was not kept. Nothing is signed off at the
+  top level.
 - The ECO revision's 65% budget is missed on the base layout by 51.8 ps on
   `out_ready` into the output clock gates (out_data meets it by 22.7 ps,
   run 40). The hold delay that the base revision needs at the fast corner
