@@ -58,9 +58,9 @@ their record in runs/.
 | R4  | In the ECO revision 213 ps remain inside | high     | Output register and ready tree in    | output budget of the       | 55% met; 65%   |
 |     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 48);       | open (-34.7 ps |
 |     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | branch timing (run 46);    | on out_ready,  |
-|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  | ECO sign-off (run 49)      | run 49)        |
-|     | ps where the output stage was first      |          | as the root, about eight clock-gate  |                            |                |
-|     | placed.                                  |          | enables in place of the selects,     |                            |                |
+|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  | ECO sign-off (run 49);     | run 49)        |
+|     | ps where the output stage was first      |          | as the root, about eight clock-gate  | enables without logic (run |                |
+|     | placed.                                  |          | enables in place of the selects,     | 50)                        |                |
 |     |                                          |          | SLVT allowed on the ready cone.      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R5  | ``rst_n`` falls and the synchronizer     | medium   | A domain is in reset while its       | top bench, registers,      | passes         |
@@ -140,28 +140,30 @@ Each is listed with its fix and the run that covers it.
 =====  ==========================================  ======================================  ==========
 ID     Failing case                                Fix and run                             Status
 =====  ==========================================  ======================================  ==========
-F1     DRC at the top: 8 markers of M4.S.2 where   Each partition's M5 straps keep 0.15    passes    
+F1     DRC at the top: 8 markers of M4.S.2 where   Each partition's M5 straps keep 0.15    passes
        an M5 supply strap over a bank macro's pin  um from every memory pin edge; the
        edge drops V4 vias beside signal wire ends  floorplan check holds them to it
        (run 42)                                    (runs 43, 45, 48)
-F2     The rebin closed with single-digit margins, Rebin at 60% (351.540 um tall), port    passes,
-       started at 58.9%, and a strap shift of      buffers kept through every repair       overflow
-       half a micron cost it up to 29 ps (run 43)  (run 45); SIGNOFF PASS at +6.7 and      open
-                                                   +3.7 ps (run 48); global route
-                                                   overflow of 71 tracks over the
-                                                   adjusted capacity stays
-F3     The ECO revision's 65% on ``out_ready``     Branch timed with ten cell pairs; no    open
-       (finding R4)                                pair meets both corners (run 46);
-                                                   cause: no common clock path with the
-                                                   port reference; ECO misses by
-                                                   34.7 ps (run 49)         
+F2     The rebin closed with single-digit          Rebin at 60% (351.540 um tall), port    passes,
+       margins, started at 58.9%, and a strap      buffers kept through every repair (run  overflow
+       shift of half a micron cost it up to 29 ps  45); SIGNOFF PASS at +6.7 and +3.7 ps   open
+       (run 43)                                    (run 48); global route overflow of 71
+                                                   tracks over the adjusted capacity
+                                                   stays
+F3     The ECO revision's 65% on ``out_ready``     Branch timed with ten cell pairs (run   open
+       (finding R4)                                46); enables without logic timed,
+                                                   about -11 ps (run 50); cause: the 5%
+                                                   derate on the whole clock latency at
+                                                   both ends, with no reconvergence
+                                                   credit for a reference pin; ECO misses
+                                                   by 34.7 ps (run 49)
 F4     The four-state reset check passed with the  The check holds an ID read through the  passes
        register port's reset cut                   reset and checks the port during it;
                                                    it fails with the reset cut (run 47)
 F5     Flat timing took a lane register as the     Flat sessions count from the top's      passes
        port reference and left out the             own reference and apply every level's
        partitions' constraints                     exceptions (run 48: +7.5 ps, +8.5 ps)
-F6     The don't-use list named cells that the     The list applies in every stage and      passes
+F6     The don't-use list named cells that the     The list applies in every stage and     passes
        netlists held                               the cell check holds the final
                                                    netlists to it (runs 45, 48)
 F7     Mutant bars met with no margin; PAIRTIME    PAIRTIME against the lane period that   bars met
@@ -179,11 +181,17 @@ F7     Mutant bars met with no margin; PAIRTIME    PAIRTIME against the lane per
 The points below remain after the runs so far.
 
 - Finding R4 and case F3: ``out_ready`` into the output clock gates misses the
-  ECO revision's 65% (run 49). The base revision's tree gives the output
-  gates and the register that the port budgets count from no common clock
-  path, so the 5% derate takes 74.6 ps of the window at SS and 45.4 ps at
-  FF (run 46). The fix, a common clock trunk for the top's registers, lies in
-  the base revision and has not been built.
+  ECO revision's 65% (run 49). The 5% derate acts on the whole clock latency
+  of the port budgets' reference register and of the gates, a mean of 566 ps
+  at SS and 349 ps at FF, and sign-off gives an input delay's reference pin
+  no reconvergence credit, so the two share their clock path on the run 48
+  layout and still gain nothing from it; the earlier cause, no common clock
+  path, was wrong (run 50). The ready path may take at most 65.2 ps at SS
+  and needs 41.5 ps at FF. Ready straight into the gate enables, with no
+  logic between, still misses by about 11 ps (run 50). Meeting 65% needs
+  that structure change and about 60 to 115 ps less clock latency at the
+  top's registers, which means a new clock tree for the base revision's top;
+  it has not been built.
 - The rebin's global route exceeds the router's adjusted capacity by 71
   tracks on 71 gcell edges, all with free tracks; its detailed route ends
   clean (run 45). A placement blockage at the memory pin edges made it worse

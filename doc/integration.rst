@@ -317,12 +317,15 @@ runs on ``reg_clk`` only, and the host needs no relation to ``clk``.
 The base revision meets its 55% budget at sign-off (run 48). In the ECO
 revision, ``out_valid`` and ``out_data`` meet 65%, and ``out_ready`` into
 the enables of the output stage's clock gates misses it by 34.7 ps
-at SS (run 49). The cause lies in the base revision's clock tree, which the
-ECO may not change: the output gates share no clock path with the register
-that the port budgets count from, so the 5% derate takes about 75 ps of the
-ready window at SS. A chip that places the backprojector north should
-allow for this figure in ``out_ready``'s outside share, or wait for a base
-revision with a common clock trunk for the top's registers.
+at SS (run 49). The cause lies in the base revision's clock latency, which
+the ECO may not change: the 5% derate acts on the whole latency of the
+register that the port budgets count from and of the gates, about 570 ps
+at SS, so that the reference's late arrival stands about 100 ps after the
+gates' early one at SS, and its early arrival 45 ps before their late one
+at FF (run 50). A chip that places the backprojector north should allow for this
+figure in ``out_ready``'s outside share, or wait for a base revision with a
+shorter clock tree at the top's registers and the ready port straight into
+the output gates' enables.
 
 8. What the chip provides
 =========================

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Silves-RF Row Filter: Interface and Function
-===========================================
+============================================
 
 1. Overview
 ===========

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 29 to 33: row_filter, clock gates behind out_ready
-=====================================================
+======================================================
 
 Run 23 left one failing path on the routed top: out_ready into the enables
 of the output register's clock gates, -12.0 ps at the base budget of 55%

@@ -1,6 +1,6 @@
-======================================================
+========================================================
 Run 35 and 36: row_filter on the current partition views
-======================================================
+========================================================
 
 Runs 29 to 33 tuned the top's output clock gates on a snapshot of the
 partition views built earlier in a clean clone. Run 35 rebuilt the top from

@@ -66,3 +66,4 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 48,all levels,flat timing (both modes; both corners),7.5,0.0,8.5,,,,,c9da806
 49,row_filter_eco,ECO first build (2 ps hold margin; sign-off hold -4.3 ps; not kept),-17.6,,-4.3,,,,,uncommitted
 49,row_filter_eco,sign-off (SIGNOFF OPEN: out_ready setup at 65%),-34.7,,3.9,,0,2021.4,0.68,c9da806
+50,row_filter_eco,ready window read again; enables without logic timed (not kept),-34.7,,3.9,,,,,c9da806

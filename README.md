@@ -110,13 +110,17 @@ Open:
 
 - The ECO revision's `out_ready` misses 65% at SS by 34.7 ps into the
   enables of the output stage's clock gates (sign-off of run 49; every other
-  path meets 65%), so the ECO revision is not signed off. The base
-  revision's clock tree gives the output gates and the port budgets'
-  reference register no common clock path, so the 5% derate takes 74.6 ps
-  of the window at SS and 45.4 ps at FF; no cell choice on the gates' branch
-  meets both corners (run 46). The fix is a common clock trunk for the top's
-  registers in the base revision, which the ECO may not change, and it was
-  not built.
+  path meets 65%), so the ECO revision is not signed off. The 5% derate acts
+  on the whole clock latency of the port budgets' reference register and of
+  the gates (a mean of 566 ps at SS), and sign-off gives an input delay's
+  reference pin no reconvergence credit, so the ready path may take at most
+  65.2 ps at SS and needs 41.5 ps at FF (run 50). Three attempts missed:
+  hold repair against setup (run 40), ten cell pairs on the gates' branch
+  (run 46), and ready straight into the gate enables without logic (run 50,
+  about -11 ps). Meeting 65% needs that structure change and about 60 to
+  115 ps less clock latency at the top's registers, a new clock tree for the
+  base revision's top, which the ECO may not change; it was not built. The
+  earlier cause, no common clock path with the reference, was wrong.
 - The rebin's global route exceeds the router's adjusted capacity by 71
   tracks on 71 gcell edges, all with free tracks, and its detailed route
   ends clean (run 45). Its sign-off margins stay small (+6.7 ps setup, +3.7
