@@ -70,3 +70,9 @@ registers share down to their last levels, so that the common path
 pessimism removal credits the derate between the reference and the output
 stage. That was not built in this session; ``eco_ready_budget`` stays open
 in signoff/pending with these figures.
+
+Note added with run 50: the cause given here is wrong. Sign-off gives an
+input delay's reference pin no reconvergence credit, so a clock path shared
+with the reference gains nothing, and on the run 48 layout the two do share
+one. The derate on the whole clock latency at both ends is the cause; see
+run 50.

@@ -77,3 +77,9 @@ Mutants, all and control        26 of 30, 18 of 20
 The ready path's miss is that of run 46: the output gates share no clock
 path with the port budgets' reference register, and the ECO may not change
 the tree. It stays in signoff/pending.
+
+Note added with run 50: the cause given here is wrong. Sign-off gives an
+input delay's reference pin no reconvergence credit, so a clock path shared
+with the reference gains nothing, and on the run 48 layout the two do share
+one. The derate on the whole clock latency at both ends is the cause; see
+run 50.
