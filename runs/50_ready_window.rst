@@ -91,17 +91,25 @@ What would meet it
 ==================
 
 The derate that takes the window grows with the clock latency of the top's
-registers, a mean of 566 ps at SS and 349 ps at FF (run 49's sign-off).
-They sit that late because the tree balances them against the partitions'
-own trees (the rebin's takes 341 ps at SS) and reaches the north-east
-corner from the clock port on the south edge. From the derates, each ps of
-lower latency at both the reference and the gates gives about 0.18 ps to
-the ready window once setup and hold are traded at 1.45. With the structure
-change, 60 ps less latency would bring the ready path to about 0, and about
-115 ps less would leave 10 ps. That means a new clock tree for the base
-revision's top, with the rebin's 341 ps as a floor under the registers'
-latency unless the partitions' trees change too; it was estimated, not
-built.
+registers, a mean of 566 ps at SS and 349 ps at FF (run 49's sign-off). From
+the derates, each ps of lower latency at both the reference and the gates
+gives about 0.18 ps to the ready window once setup and hold are traded at
+1.45. With the structure change, 60 ps less latency would bring the ready
+path to about 0, and about 115 ps less would leave 10 ps.
+
+Where the latency comes from was tried on the placed top of run 48: the tree
+builder was run again with the top's settings, and the registers' arrivals
+read at SS with wires estimated from placement. As configured it gives a
+mean of 547.0 ps (the flow's report of the routed layout: 547.5 ps). With
+the partitions' clock pins taken off the tree, so that nothing is balanced
+against their own trees, it still gives 521.3 ps. The partitions therefore
+set little of it; the top's own tree does, with three buffer levels under
+each clock gate of the output FIFO and a trunk from the clock port on the
+south edge to the north-east corner. The rebin's own tree (341 ps at SS,
+behind a clock pin that takes about 60 ps to reach) sets a floor of about
+400 ps under the registers. Meeting 65% thus needs a clock tree for the base
+revision's top built for low latency, together with the structure change; it
+was estimated, not built.
 
 With run 40 (hold repair against setup on the enables), run 46 (ten cell
 pairs on the gates' branch) and this run (the structure change), three
