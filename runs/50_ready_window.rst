@@ -107,9 +107,14 @@ set little of it; the top's own tree does, with three buffer levels under
 each clock gate of the output FIFO and a trunk from the clock port on the
 south edge to the north-east corner. The rebin's own tree (341 ps at SS,
 behind a clock pin that takes about 60 ps to reach) sets a floor of about
-400 ps under the registers. Meeting 65% thus needs a clock tree for the base
-revision's top built for low latency, together with the structure change; it
-was estimated, not built.
+400 ps under the registers. Splitting each of the FIFO's eight entry gates
+(192 registers behind three buffer levels) into gates of 48 or of 24
+registers before the tree was built gave means of 507.6 ps and 531.1 ps, 39
+ps and 16 ps below the tree as configured. Pricing the tree's wires on M5
+gave 547.0 ps again. Gate splits under the tree builder therefore do not
+give the 60 to 115 ps; meeting 65% needs a clock tree for the base
+revision's top built for low latency by hand (placed trunk buffers and
+taps), together with the structure change. It was estimated, not built.
 
 With run 40 (hold repair against setup on the enables), run 46 (ten cell
 pairs on the gates' branch) and this run (the structure change), three
