@@ -21,7 +21,7 @@ Item                        Value
 ==========================  ===========================================================
 Outline                     743.040 x 371.520 um, 2:1 (run 16)
 Memories                    101 SRAM macros of the ASAP7 kit
-Cells                       295,264 placed (run 48)
+Cells                       295,994 placed (run 51)
 Core clock                  ``clk``, 1.5 GHz
 Register clock              ``reg_clk``, 250 MHz, asynchronous to ``clk``
 Supply                      0.7 V typical, one domain (VDD, VSS)
@@ -48,7 +48,9 @@ Outline, other pins         743.040 x 371.520 um          unchanged
 Partitions, clock tree      as built                      unchanged
 Logic                       frozen RTL                    equivalent to the frozen RTL
 Hand-off views              ``build/handoff/base/``       ``build/handoff/eco/``
-Sign-off (runs 48, 49)      SIGNOFF PASS                  SIGNOFF OPEN, out_ready
+Sign-off (run 51, release   SIGNOFF PASS                  SIGNOFF FAIL, out_ready
+bars)                                                     setup at 65% (OPEN without
+                                                          the bars, run 49)
 ==========================  ============================  ============================
 
 2. Hand-off views
@@ -127,7 +129,7 @@ both        100 MHz      scan shift, with ``scan_en`` at 1
 ==========  ===========  ======================================================================
 
 The insertion delay of ``clk`` inside the block, measured flat across the
-levels at the slow corner, is 628.3 ps with 75.1 ps of skew (run 31),
+levels at the slow corner, is 612.0 ps with 93.0 ps of skew (run 51),
 against limits of 650 ps and 120 ps. The chip balances its clock to the
 block's ``clk`` pin with this insertion delay.
 

@@ -62,3 +62,8 @@ The partitions were also run with ``--release``: filter_lane and rebin gave
 SIGNOFF PASS. The top's ``--release`` run was stopped after 20 minutes, when
 a second top-level run beside it had run out of memory, so that the ECO
 revision's whole run could go on alone; it was not run again.
+
+Note added with run 51: the flat clock figures above did not come from
+this run's final layouts, whose flat clock report gives a skew of 93.0 ps
+and an insertion delay of 612.0 ps; run 51 gives the same on a clean
+rebuild.

@@ -67,3 +67,8 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 49,row_filter_eco,ECO first build (2 ps hold margin; sign-off hold -4.3 ps; not kept),-17.6,,-4.3,,,,,uncommitted
 49,row_filter_eco,sign-off (SIGNOFF OPEN: out_ready setup at 65%),-34.7,,3.9,,0,2021.4,0.68,c9da806
 50,row_filter_eco,ready window read again; enables without logic timed (not kept),-34.7,,3.9,,,,,c9da806
+51,filter_lane,make signoff from a clean checkout with --release (SIGNOFF PASS),17.4,,9.6,,0,8158.5,0.67,ca1abec
+51,rebin,make signoff from a clean checkout with --release (SIGNOFF PASS),6.7,,3.7,71,0,7812.4,0.75,ca1abec
+51,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),2.9,,5.3,,0,2018.4,0.68,ca1abec
+51,row_filter_eco,make signoff from a clean checkout with --release (SIGNOFF FAIL: out_ready setup at 65%),-34.7,,3.9,,0,2021.4,0.68,ca1abec
+51,all levels,flat timing (both modes; both corners),7.5,0.0,8.5,,,,,ca1abec

@@ -22,37 +22,35 @@ the notes for chip integration of both revisions in
 ## Targets and results
 
 The table compares the specification's targets with the figures of the
-closing sign-off runs (run 48 for the base revision, run 49 for the ECO
-revision, records in [runs/](runs)). The layouts and the sign-off runs were
-made from the sources of commit c9da806, level by level in this
-repository's build folder, with the sign-off command run on each level with
-`--record`; a clean clone's CI run on the same commit rebuilt every routed
-level with the same flow figures. The whole of `make signoff` was not run
-from a clean checkout. Figures through the SRAM macros rest on their
-typical-only timing view and are estimates.
+closing sign-off run, run 51 (records in [runs/](runs)): one `make signoff`
+with the sign-off command's release bars on every configuration, from a
+clean checkout of commit ca1abec, whose layout sources are those of
+c9da806. It rebuilt every level and repeated the layouts and figures of runs
+48 (base revision) and 49 (ECO revision). Figures through the SRAM macros
+rest on their typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, filter_lane | SIGNOFF PASS | SIGNOFF PASS, both modes | 48 |
-| Sign-off, rebin | SIGNOFF PASS | SIGNOFF PASS, both modes | 48 |
-| Sign-off, row_filter, base revision | SIGNOFF PASS | SIGNOFF PASS, both modes | 48 |
-| Sign-off, row_filter, ECO revision | SIGNOFF PASS | SIGNOFF OPEN, one listed item (out_ready setup) | 49 |
-| Setup at 1.5 GHz, SS, 5% OCV: lane, rebin, top | >= 0 | +17.4 ps, +6.7 ps, +2.9 ps | 48 |
-| Hold at FF: lane, rebin, top | >= 0 | +9.6 ps, +3.7 ps, +5.3 ps | 48 |
-| Setup and hold, flat across the levels, both modes and corners | >= 0 | +7.5 ps, +8.5 ps | 48 |
-| Output and ready budget, base revision (sign-off) | 55% | met (setup +2.9 ps over all paths) | 48 |
-| Output and ready budget, ECO revision (sign-off) | 65% | out_data and out_valid met; out_ready -34.7 ps at SS (open); hold at FF +3.9 ps | 49 |
-| ECO revision, top-level cells added, resized or moved | <= 1,500 | 81 (19 added, 36 resized, 26 moved) | 49 |
-| DRC of the merged GDS, base and ECO | 0 | 0, 0 | 48, 49 |
-| Core skew, flat across the levels | <= 120 ps | 102.9 ps | 48 |
-| Insertion delay, flat | < 650 ps | 595.1 ps | 48 |
-| SLVT share of all cells | <= 28% | 9.4% | 48 |
+| Sign-off, filter_lane | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 51 |
+| Sign-off, rebin | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 51 |
+| Sign-off, row_filter, base revision | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 51 |
+| Sign-off, row_filter, ECO revision | SIGNOFF PASS | SIGNOFF FAIL under the release bars on one listed item (out_ready setup); SIGNOFF OPEN without them (run 49) | 51 |
+| Setup at 1.5 GHz, SS, 5% OCV: lane, rebin, top | >= 0 | +17.4 ps, +6.7 ps, +2.9 ps | 51 |
+| Hold at FF: lane, rebin, top | >= 0 | +9.6 ps, +3.7 ps, +5.3 ps | 51 |
+| Setup and hold, flat across the levels, both modes and corners | >= 0 | +7.5 ps, +8.5 ps | 51 |
+| Output and ready budget, base revision (sign-off) | 55% | met (setup +2.9 ps over all paths) | 51 |
+| Output and ready budget, ECO revision (sign-off) | 65% | out_data and out_valid met; out_ready -34.7 ps at SS (open); hold at FF +3.9 ps | 51 |
+| ECO revision, top-level cells added, resized or moved | <= 1,500 | 81 (19 added, 36 resized, 26 moved) | 51 |
+| DRC of the merged GDS, base and ECO (570 sampled windows) | 0 | 0, 0 | 51 |
+| Core skew, flat across the levels | <= 120 ps | 93.0 ps | 51 |
+| Insertion delay, flat | < 650 ps | 612.0 ps | 51 |
+| SLVT share of all cells | <= 28% | 9.6% | 51 |
 | Starting utilization, lane and rebin | 62%, 60% | 62.0%, 60.0% | 45 |
 | Channels between partitions | <= 12 um | 11.982 um | 16 |
-| Static IR drop, share of each level | <= 1.5% | lane 1.47%, rebin 1.02%, top 0.59% | 48 |
-| Pair time of a lane | <= 6,700 cycles | 6,097 | 48 (bench) |
-| View time | about 215,000 cycles | 201,804 | bench |
-| Placed cells, whole block | about 330,000 | 295,264 | 48 |
+| Static IR drop, share of each level | <= 1.5% | lane 1.47%, rebin 1.02%, top 0.59% | 51 |
+| Pair time of a lane | <= 6,700 cycles | 6,097 | 51 (bench) |
+| View time | about 215,000 cycles | 201,804 | 51 (bench) |
+| Placed cells, whole block | about 330,000 | 295,994 | 51 |
 
 The block holds fewer cells than the specification's estimate of 330,000
 with the sizing parameter at its largest value (four butterflies a lane). A
@@ -61,13 +59,15 @@ added to reach the estimate.
 
 ## Release 1.0
 
-Release 1.0 is the commit that first carries this section, on top of
-c9da806, whose sources made every figure above. It holds both revisions and
-their hand-off views. The base revision is signed off at every level. The
-ECO revision is not signed off: its sign-off is open on one item, listed in
-[signoff/pending](signoff/pending) and below. With `--release`, filter_lane
-gave SIGNOFF PASS and rebin SIGNOFF PASS; the top's and the ECO
-revision's `--release` runs were not made (see Open).
+Release 1.0 is commit ca1abec, whose layout sources are those of c9da806.
+It holds both revisions and their hand-off views. Run 51 built it with one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: filter_lane,
+rebin and the base revision's row_filter gave SIGNOFF PASS under the
+release bars, so the base revision is signed off at every level. The ECO
+revision gave SIGNOFF FAIL under the release bars, on its one listed item
+(`out_ready` setup at 65%, listed in [signoff/pending](signoff/pending) and
+below), and is not signed off. The commits after ca1abec change documents,
+run records and the reasons written in signoff/pending only.
 
 ## RTL freeze
 
@@ -84,7 +84,7 @@ describes the repository at the commit that last changed it.
 Closed:
 
 - filter_lane, rebin and the base revision's row_filter: SIGNOFF PASS in
-  both modes (run 48), the partitions also under `--release`. The DRC fault
+  both modes under the release bars, from a clean checkout (run 51). The DRC fault
   of run 42 (M4 spacing where a supply strap crossed a memory's pin edge) is
   mended in both partitions, and the top's sampled DRC finds nothing.
 - The rebin starts at the specification's 60% and closes on the new grid
@@ -96,7 +96,7 @@ Closed:
   RTL, out_data and out_valid within 65%.
 - The hand-off views of both revisions, built by `make` under
   `build/handoff/base/` and `build/handoff/eco/`.
-- The project's own checks on the final layouts (run 48): scan shift of all
+- The project's own checks on the final layouts (runs 48 and 51): scan shift of all
   31 chains, four-state reset (which now shows the register port's reset,
   run 47), SLVT share, the don't-use list, flat timing of both revisions
   against the top's own port reference with every level's constraints, flat
@@ -109,8 +109,8 @@ Closed:
 Open:
 
 - The ECO revision's `out_ready` misses 65% at SS by 34.7 ps into the
-  enables of the output stage's clock gates (sign-off of run 49; every other
-  path meets 65%), so the ECO revision is not signed off. The 5% derate acts
+  enables of the output stage's clock gates (sign-off of runs 49 and 51;
+  every other path meets 65%), so the ECO revision is not signed off. The 5% derate acts
   on the whole clock latency of the port budgets' reference register and of
   the gates (a mean of 566 ps at SS), and sign-off gives an input delay's
   reference pin no reconvergence credit, so the ready path may take at most
@@ -126,15 +126,13 @@ Open:
   ends clean (run 45). Its sign-off margins stay small (+6.7 ps setup, +3.7
   ps hold).
 - The top's setup margin at sign-off is +2.9 ps, on an ingest input
-  (in_data[116] into the input register), and the flat skew of 102.9 ps
-  leaves 17 ps to its limit.
-- The top's mutants meet their bars at 26 of 30 and 17 of 20 in control
-  logic in the closing run; the new bench checks kill one more control
-  mutant, and each survivor left changes nothing seen at the ports.
-- `signoff run --release` was not run on the top or the ECO revision, and
-  `make signoff` was not run whole from a clean checkout: a whole top-level
-  run takes about 95 minutes here, and two side by side ran out of memory.
-  The ECO revision's `--release` would fail on its open item by definition.
+  (in_data[116] into the input register); the flat insertion delay of 612.0
+  ps leaves 38 ps to its limit and the flat skew of 93.0 ps 27 ps (run 51).
+  Run 48's record gave 102.9 ps and 595.1 ps, which did not come from its
+  final layouts.
+- The top's mutants meet their bars at 26 of 30 and 18 of 20 in control
+  logic (run 51), with no margin on the first. The survivors of run 51 are
+  named in its sign-off report and were not each examined in this session.
 
 Each open item with its figure stands in [signoff/pending](signoff/pending).
 
