@@ -33,6 +33,23 @@ row_filter, base    SIGNOFF PASS (29 checks)        +2.9 ps     +5.3 ps     0.59
 row_filter, ECO     SIGNOFF FAIL, failed: slack     -34.7 ps    +3.9 ps     0.59%
 ==================  ==============================  ==========  ==========  =======
 
+The last line of each sign-off log, and the ECO revision's failing item:
+
+::
+
+  SIGNOFF PASS filter_lane: 28 passed; not applicable: lock, frozen, antenna,
+    levels, goals, faults
+  SIGNOFF PASS rebin: 28 passed; not applicable: lock, frozen, antenna,
+    levels, goals, faults
+  SIGNOFF PASS row_filter: 29 passed; not applicable: lock, frozen, antenna,
+    levels, faults
+  SIGNOFF FAIL row_filter_eco (not signed off): 29 passed; failed: slack;
+    not applicable: lock, antenna, levels, faults
+  FAIL  slack        35 of 36 items passed, 65 s
+          fail setup/func/SS: -0.034738 ns (at least 0), out_ready to
+          u_output.g_sample[6].u_gate.u_icg/ENA; 11 of 10890 endpoints miss,
+          by 0.3036 ns in all
+
 The ECO revision fails on its one listed item, ``out_ready`` into the 11
 output clock gate enables at 65% (run 50 gives the cause); under the
 release bars a listed item counts as failed, where run 49 without them gave

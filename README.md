@@ -147,7 +147,8 @@ Each open item with its figure stands in [signoff/pending](signoff/pending).
 partitions, the base revision's top and the ECO revision, the project's own
 checks, the flat clock and timing checks of both revisions and the
 equivalence of each level and of the ECO revision, and fails if any of them
-fails. `make checks` runs the scan shift, four-state reset, SLVT and cell
+fails; `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
+every sign-off run (run 51). `make checks` runs the scan shift, four-state reset, SLVT and cell
 checks alone, `make equiv` the equivalence of each level, and
 `python3 tests/make_cases.py` regenerates the test cases from the model.
 `.ci/run` is the continuous integration script.
