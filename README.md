@@ -131,8 +131,12 @@ Open:
   Run 48's record gave 102.9 ps and 595.1 ps, which did not come from its
   final layouts.
 - The top's mutants meet their bars at 26 of 30 and 18 of 20 in control
-  logic (run 51), with no margin on the first. The survivors of run 51 are
-  named in its sign-off report and were not each examined in this session.
+  logic (run 51), with no margin on the first. Its six survivors were read
+  in the RTL, not simulated: each changes values that are written again
+  before use (bank writes and gated registers during reset, a read flag's
+  reset value), a result register loaded outside its valid cycle, or the
+  cycle in which the pair timer compares a finished lane's time; none was
+  found that a port-level test could see, and none got a new test.
 
 Each open item with its figure stands in [signoff/pending](signoff/pending).
 
