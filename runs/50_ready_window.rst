@@ -116,6 +116,16 @@ give the 60 to 115 ps; meeting 65% needs a clock tree for the base
 revision's top built for low latency by hand (placed trunk buffers and
 taps), together with the structure change. It was estimated, not built.
 
+The tree stage of run 48's top (4_cts, wires estimated from placement, SS)
+shows which registers set the latency. Counting as padding each clock buffer
+that drives a single buffer less than 20 um away, the registers' mean
+latency of 595.6 ps holds 68.8 ps of padding on average (up to 244.2 ps).
+The longest paths without padding are those of the output FIFO's registers,
+573.9 ps of 600.3 ps with 26.4 ps of padding: they sit in the north-east
+corner, at the far end of the trunk from the clock port on the south edge,
+under three buffer levels below their entry gates, and every other register
+is padded up to them. A low-latency tree starts there.
+
 With run 40 (hold repair against setup on the enables), run 46 (ten cell
 pairs on the gates' branch) and this run (the structure change), three
 different attempts have missed 65% on ``out_ready``. The item stays open in
