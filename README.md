@@ -84,9 +84,10 @@ describes the repository at the commit that last changed it.
 Closed:
 
 - filter_lane, rebin and the base revision's row_filter: SIGNOFF PASS in
-  both modes under the release bars, from a clean checkout (run 51). The DRC fault
-  of run 42 (M4 spacing where a supply strap crossed a memory's pin edge) is
-  mended in both partitions, and the top's sampled DRC finds nothing.
+  both modes under the release bars, from a clean checkout (run 51). The DRC
+  fault of run 42 (M4 spacing where a supply strap crossed a memory's pin
+  edge) is mended in both partitions, and the top's sampled DRC finds
+  nothing.
 - The rebin starts at the specification's 60% and closes on the new grid
   (run 45), with its port buffers kept through every repair.
 - The ECO revision, built as a scripted stage on the base's routed database
@@ -96,12 +97,13 @@ Closed:
   RTL, out_data and out_valid within 65%.
 - The hand-off views of both revisions, built by `make` under
   `build/handoff/base/` and `build/handoff/eco/`.
-- The project's own checks on the final layouts (runs 48 and 51): scan shift of all
-  31 chains, four-state reset (which now shows the register port's reset,
-  run 47), SLVT share, the don't-use list, flat timing of both revisions
-  against the top's own port reference with every level's constraints, flat
-  skew and insertion delay, equivalence of every level and of the ECO
-  revision, and the floorplan, strap clearance and scan targets in CI.
+- The project's own checks on the final layouts (runs 48 and 51): scan shift
+  of all 31 chains, four-state reset (which now shows the register port's
+  reset, run 47), SLVT share, the don't-use list, flat timing of both
+  revisions against the top's own port reference with every level's
+  constraints, flat skew and insertion delay, equivalence of every level and
+  of the ECO revision, and the floorplan, strap clearance and scan targets
+  in CI.
 - Benches, coverage and mutants at every level; the top bench checks VIEWS
   against the views it has seen leave and PAIRTIME against the lane period
   it measures and against 6,700 cycles.
@@ -110,17 +112,18 @@ Open:
 
 - The ECO revision's `out_ready` misses 65% at SS by 34.7 ps into the
   enables of the output stage's clock gates (sign-off of runs 49 and 51;
-  every other path meets 65%), so the ECO revision is not signed off. The 5% derate acts
-  on the whole clock latency of the port budgets' reference register and of
-  the gates (a mean of 566 ps at SS), and sign-off gives an input delay's
-  reference pin no reconvergence credit, so the ready path may take at most
-  65.2 ps at SS and needs 41.5 ps at FF (run 50). Three attempts missed:
-  hold repair against setup (run 40), ten cell pairs on the gates' branch
-  (run 46), and ready straight into the gate enables without logic (run 50,
-  about -11 ps). Meeting 65% needs that structure change and about 60 to
-  115 ps less clock latency at the top's registers, a new clock tree for the
-  base revision's top, which the ECO may not change; it was not built. The
-  earlier cause, no common clock path with the reference, was wrong.
+  every other path meets 65%), so the ECO revision is not signed off. The 5%
+  derate acts on the whole clock latency of the port budgets' reference
+  register and of the gates (a mean of 566 ps at SS), and sign-off gives an
+  input delay's reference pin no reconvergence credit, so the ready path may
+  take at most 65.2 ps at SS and needs 41.5 ps at FF (run 50). Three
+  attempts missed: hold repair against setup (run 40), ten cell pairs on the
+  gates' branch (run 46), and ready straight into the gate enables without
+  logic (run 50, about -11 ps). Meeting 65% needs that structure change and
+  about 60 to 115 ps less clock latency at the top's registers, a new clock
+  tree for the base revision's top, which the ECO may not change; it was not
+  built. The earlier cause, no common clock path with the reference, was
+  wrong.
 - The rebin's global route exceeds the router's adjusted capacity by 71
   tracks on 71 gcell edges, all with free tracks, and its detailed route
   ends clean (run 45). Its sign-off margins stay small (+6.7 ps setup, +3.7
@@ -152,9 +155,10 @@ partitions, the base revision's top and the ECO revision, the project's own
 checks, the flat clock and timing checks of both revisions and the
 equivalence of each level and of the ECO revision, and fails if any of them
 fails; `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
-every sign-off run (run 51). `make checks` runs the scan shift, four-state reset, SLVT and cell
-checks alone, `make equiv` the equivalence of each level, and
-`python3 tests/make_cases.py` regenerates the test cases from the model.
+every sign-off run (run 51). `make checks` runs the scan shift, four-state
+reset, SLVT and cell checks alone, `make equiv` the equivalence of each
+level, and `python3 tests/make_cases.py` regenerates the test cases from the
+model.
 `.ci/run` is the continuous integration script.
 
 The build needs OpenROAD-flow-scripts with its ASAP7 platform, the `signoff`
