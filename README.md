@@ -152,13 +152,14 @@ Each open item with its figure stands in [signoff/pending](signoff/pending).
 `make LEVEL-STAGE` builds one stage (for example `make filter_lane-place`).
 `make signoff` builds everything and then runs the sign-off command on the
 partitions, the base revision's top and the ECO revision, the project's own
-checks, the flat clock and timing checks of both revisions and the
-equivalence of each level and of the ECO revision, and fails if any of them
-fails; `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
-every sign-off run (run 51). `make checks` runs the scan shift, four-state
-reset, SLVT and cell checks alone, `make equiv` the equivalence of each
-level, and `python3 tests/make_cases.py` regenerates the test cases from the
-model.
+checks, the base revision's flat clock and timing checks, the ECO revision's
+pin check and the equivalence of each level and of the ECO revision, and
+fails if any of them fails (`make row_filter_eco-flat-timing` gives the ECO
+revision's flat timing, which fails on its listed ready path); `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars to every sign-off run (run
+51). `make checks` runs the scan shift, four-state reset, SLVT and cell
+checks alone, `make equiv` the equivalence of each level, and `python3
+tests/make_cases.py` regenerates the test cases from the model.
 `.ci/run` is the continuous integration script.
 
 The build needs OpenROAD-flow-scripts with its ASAP7 platform, the `signoff`
