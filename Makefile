@@ -171,7 +171,7 @@ $(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/cts.sum
 	$$(call stage_report,$(1),4_cts,$$($(1)_RESULTS)/4_cts.sdc,placement)
 
 # Global route with repair on its parasitics
-$(call stamp,$(BUILD)/$(1)/grt.sum,$(BUILD)/$(1)/4_cts.def flow/$(1)/config.mk $(COMMON)/common.mk \
+$(call stamp,$(BUILD)/$(1)/grt.sum,$(BUILD)/$(1)/4_cts.def flow/$(1)/config.mk $(COMMON)/common.mk $(wildcard flow/$(1)/pre_grt.tcl) \
 	$(COMMON)/back_end.mk $(COMMON)/post_grt.tcl $(COMMON)/repair_settings.tcl tools/pnr_procs.tcl tools/tools.mk,)
 
 $(BUILD)/$(1)/5_1_grt.def: $(BUILD)/$(1)/grt.sum

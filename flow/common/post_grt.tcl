@@ -26,8 +26,16 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 repair_failing_paths $::env(HOLD_SLACK_MARGIN)
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# The incremental routes after repair left 71 tracks over the rebin's
+# adjusted capacity where its first route had none, so a level that sets
+# GLOBAL_ROUTE_AFTER_REPAIR to full is routed again as a whole.
+if {[info exists ::env(GLOBAL_ROUTE_AFTER_REPAIR)] && $::env(GLOBAL_ROUTE_AFTER_REPAIR) eq "full"} {
+    detailed_placement
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
 
 estimate_parasitics -global_routing

@@ -18,3 +18,7 @@ include $(FLOW_DIR)/../common/common.mk
 # Macro columns stand flush with the west and east edges, where M4 is taken
 # by the memories, so the pins there use M6.
 export IO_PLACER_H = M6
+
+# Global route: reserve by layer, and a whole route again after repair
+export PRE_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/pre_grt.tcl
+export GLOBAL_ROUTE_AFTER_REPAIR = full
