@@ -161,7 +161,7 @@ $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/place.sum
 # Clock tree: memory clocks on the register tree, constraints read again,
 # setup and hold repair at both corners
 $(call stamp,$(BUILD)/$(1)/cts.sum,$(BUILD)/$(1)/3_place.def flow/$(1)/config.mk $(COMMON)/common.mk \
-	$(COMMON)/back_end.mk $(COMMON)/pre_cts.tcl $(COMMON)/post_cts.tcl $(COMMON)/repair_settings.tcl constraints/$(1).sdc tools/tools.mk,$(FLOW_DONT_USE))
+	$(COMMON)/back_end.mk $(COMMON)/pre_cts.tcl $(COMMON)/post_cts.tcl $(COMMON)/clock_leaves.tcl $(COMMON)/repair_settings.tcl constraints/$(1).sdc tools/tools.mk,$(FLOW_DONT_USE))
 
 $(BUILD)/$(1)/4_cts.def: $(BUILD)/$(1)/cts.sum
 	@echo "clock tree: $(1)"
@@ -192,7 +192,7 @@ $(BUILD)/$(1)/5_route.def: $(BUILD)/$(1)/route.sum
 
 # Timing repair on the routed database with extracted wires
 $(call stamp,$(BUILD)/$(1)/eco.sum,$(BUILD)/$(1)/5_route.def flow/$(1)/config.mk $(COMMON)/common.mk \
-	$(COMMON)/back_end.mk $(COMMON)/eco.tcl $(COMMON)/repair_settings.tcl constraints/$(1).sdc tools/pnr_procs.tcl tools/tools.mk,)
+	$(COMMON)/back_end.mk $(COMMON)/eco.tcl $(COMMON)/clock_leaves.tcl $(COMMON)/repair_settings.tcl constraints/$(1).sdc tools/pnr_procs.tcl tools/tools.mk,)
 
 $(BUILD)/$(1)/5_eco.def: $(BUILD)/$(1)/eco.sum
 	@echo "routed repair: $(1)"

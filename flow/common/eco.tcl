@@ -22,9 +22,10 @@ read_sdc $::env(FLOW_SDC_FILE)
 # ----------------------------------------------------------------------------
 
 # Sign-off read the lane's setup and hold within 3 ps of this extraction,
-# so 5 ps are kept in hand.
+# so 5 ps are kept in hand. A level can keep more (ROUTED_SETUP_MARGIN).
+set routed_setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 5}]
 remove_fillers
-repair_routed 5 5
+repair_routed $routed_setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -87,7 +88,11 @@ if {[llength $bare]} {
 # one of the rebin's was placed 320 um from its lane's pin and missed by
 # 0.1 ps, which the repair could not mend. A port register on a path that
 # still misses is moved a fifth of the way towards its pin, where both of
-# its paths met, and its nets are routed again.
+# its paths met, and its nets are routed again. It then takes its clock
+# from the leaf buffer nearest to it: one moved 59 um from its leaf came out
+# at 66 ps of clock slew at the typical corner, over the limit of 60 ps.
+source $::env(PROJECT_DIR)/flow/common/clock_leaves.tcl
+set leaves [clock_leaf_buffers $block]
 extract_for_timing
 set moved {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0 -corner slow] {
@@ -113,6 +118,19 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max
     $inst setLocation [expr {int($x + 0.2 * ($pin_x - $x))}] [expr {int($y + 0.2 * ($pin_y - $y))}]
     $inst setPlacementStatus PLACED
     detailed_placement
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set leaf [[$clock_net getFirstOutput] getInst]
+    lassign [$inst getLocation] x y
+    set nearest [nearest_leaf $leaves $x $y]
+    if {$leaf in $leaves && $nearest ne $leaf} {
+        if {[$clock_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$clock_net getWire]
+        }
+        $clock_pin disconnect
+        $clock_pin connect [[$nearest findITerm Y] getNet]
+        puts "Clock of $name from [$nearest getName]"
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -126,7 +144,7 @@ if {[llength $moved]} {
 }
 
 if {[llength $moved] || [llength $bare]} {
-    repair_routed 5 5
+    repair_routed $routed_setup_margin 5
 }
 
 # ----------------------------------------------------------------------------

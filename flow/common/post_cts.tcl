@@ -8,36 +8,7 @@ set block [ord::get_db_block]
 # Memory clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Leaf buffers of the tree that the clock port reaches through buffers
-# alone, not through a clock gate or an odd number of inverters
-proc clock_leaf_buffers {block} {
-    set leaves {}
-    set queue [list [list [$block findNet clk] "" 0]]
-    while {[llength $queue]} {
-        set queue [lassign $queue entry]
-        lassign $entry net driver inverted
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set name [[$inst getMaster] getName]
-            if {[regexp {^(BUF|CKINV|INV)} $name]} {
-                set next [[$inst findITerm Y] getNet]
-                if {$next ne "NULL"} {
-                    lappend queue [list $next $inst [expr {$inverted ^ [string match *INV* $name]}]]
-                }
-            } elseif {[string match SDF* $name]} {
-                incr registers
-            }
-        }
-        if {$registers && !$inverted && $driver ne ""} {
-            lappend leaves $driver
-        }
-    }
-    return $leaves
-}
+source $::env(PROJECT_DIR)/flow/common/clock_leaves.tcl
 
 # Each memory gets a buffer of its own beside its clock pin, fed by the
 # input net of the nearest leaf buffer, so that it is clocked about as the
@@ -53,15 +24,7 @@ foreach iterm $::memory_clock_pins {
     set box [$macro getBBox]
     set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
 
-    set best ""
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
+    set best [nearest_leaf $leaves $pin_x $pin_y]
     set parent [[$best findITerm A] getNet]
     $iterm connect $parent
 
