@@ -107,3 +107,7 @@ export HOLD_SLACK_MARGIN      = 15
 # read again, as in the partitions
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/post_grt.tcl
+
+# Sign-off read the top's ingest enable paths up to 15 ps below the routed
+# repair's own figure, since its mean clock arrival comes out later there.
+export ROUTED_SETUP_MARGIN = 20

@@ -125,5 +125,126 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 source $::env(PROJECT_DIR)/flow/common/repair_settings.tcl
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register clock arrivals
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register within 5% of the period (33 ps) of the mean
+# clock arrival. The tree builder leaves some groups outside it, and which
+# ones changes from one build to the next: a gate's 24 registers 46 ps
+# late, or a core reset copy 38 ps early. Each clock gate's group and each
+# register outside a gate is brought back towards the mean on placement
+# wires, which read these offsets up to 15 ps smaller than sign-off does.
+# The output gates keep the tuning above.
+set late_limit   10.0
+set early_limit -15.0
+set ::early_buffer BUFx2_ASAP7_75t_L
+set gate_sizes   {ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_SL}
+
+proc gated_registers {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || $inst eq $gate} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+                lappend found [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc delay_clock {pin location name} {
+    insert_buffer -buffer_cell $::early_buffer -load_pins $pin -location $location \
+        -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+}
+
+proc location_of {inst} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($micron)}] [expr {$y / double($micron)}]
+}
+
+set core_clock [get_clocks clk]
+set core_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {([string match *DFF* $cell] || [string match SDF* $cell])
+        && [lsearch -exact [get_property $pin clocks] $core_clock] >= 0} {
+        lappend core_pins $pin
+    }
+}
+set mean [mean_arrival $core_pins]
+puts "post_cts: [llength $core_pins] registers of clk, mean clock arrival [format %.1f $mean] ps"
+
+# Gated groups: a late gate is sized up until its group is no longer late,
+# an early one gets a buffer ahead of its clock pin, two at most
+set delayed 0
+set behind_gates {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $output_gates} {
+        continue
+    }
+    set registers [gated_registers $gate]
+    if {![llength $registers]} {
+        continue
+    }
+    lappend behind_gates {*}[lmap pin $registers { get_full_name $pin }]
+    set offset [expr {[mean_arrival $registers] - $mean}]
+    set before $offset
+    foreach size $gate_sizes {
+        if {$offset <= $late_limit} {
+            break
+        }
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        set offset [expr {[mean_arrival $registers] - $mean}]
+    }
+    for {set round 0} {$round < 2 && $offset < $early_limit} {incr round} {
+        delay_clock [get_pins "[$gate getName]/CLK"] [location_of $gate] early_clock_$delayed
+        incr delayed
+        set offset [expr {[mean_arrival $registers] - $mean}]
+    }
+    if {$offset != $before} {
+        puts [format "post_cts: %s %s, %.1f ps from the mean, was %.1f" [$gate getName] \
+            [[$gate getMaster] getName] $offset $before]
+    }
+}
+
+# Registers outside the gates
+foreach pin $core_pins {
+    if {[get_full_name $pin] in $behind_gates} {
+        continue
+    }
+    set before [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set offset $before
+    for {set round 0} {$round < 2 && $offset < $early_limit} {incr round} {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        delay_clock $pin [location_of $inst] early_clock_$delayed
+        incr delayed
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    }
+    if {$offset != $before} {
+        puts [format "post_cts: %s %.1f ps from the mean, was %.1f" [get_full_name $pin] $offset $before]
+    }
+}
+
 repair_timing_helper
 detailed_placement

@@ -195,7 +195,7 @@ $(TOP_DIR)/5_route.def: $(TOP_DIR)/route.sum
 # Timing repair on the routed database at the base revision's budgets. The
 # stages before it aim the output stream at 65%, where the ready port has no
 # setup slack to give, so its hold at the fast corner is mended only here.
-$(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/5_route.def $(TOP_FLOW)/config.mk flow/common/eco.tcl flow/common/repair_settings.tcl \
+$(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/5_route.def $(TOP_FLOW)/config.mk flow/common/eco.tcl flow/common/clock_leaves.tcl flow/common/repair_settings.tcl \
 	constraints/row_filter.sdc tools/pnr_procs.tcl tools/tools.mk,))
 
 $(TOP_DIR)/5_eco.def: $(TOP_DIR)/eco.sum
