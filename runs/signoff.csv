@@ -13,53 +13,53 @@ filter_lane,setup_slack_ns,0.017446
 filter_lane,synth_cells,46991
 filter_lane,timed_endpoints,41176
 filter_lane,wire_length_um,517840
-rebin,cell_area_um2,7812.37
+rebin,cell_area_um2,8037.27
 rebin,core_area_um2,42619.5
 rebin,die_area_um2,49906.7
 rebin,excepted_endpoints,19328
 rebin,exceptions,3
-rebin,hold_slack_ns,0.003683
+rebin,hold_slack_ns,0.00547
 rebin,multicycles,3
 rebin,period_ns,0.666667
-rebin,power_mw,222.811
-rebin,setup_slack_ns,0.006688
+rebin,power_mw,223.157
+rebin,setup_slack_ns,0.005215
 rebin,synth_cells,36505
 rebin,timed_endpoints,53818
-rebin,wire_length_um,1.04877e+06
+rebin,wire_length_um,1.06375e+06
 row_filter,bench_pair_cycles,6098
 row_filter,bench_view_cycles,201804
 row_filter,bench_workload_from_ns,36653
 row_filter,bench_workload_to_ns,301164
-row_filter,cell_area_um2,2018.4
+row_filter,cell_area_um2,1979.05
 row_filter,core_area_um2,273651
 row_filter,die_area_um2,276054
 row_filter,excepted_endpoints,6917
 row_filter,exceptions,14
-row_filter,hold_slack_ns,0.005286
+row_filter,hold_slack_ns,0.003181
 row_filter,max_delays_ns,10.6667
 row_filter,multicycles,29
 row_filter,period_ns,0.666667
-row_filter,power_mw,4.56339
-row_filter,setup_slack_ns,0.002915
-row_filter,synth_cells,6529
+row_filter,power_mw,4.58095
+row_filter,setup_slack_ns,0.018918
+row_filter,synth_cells,6534
 row_filter,timed_endpoints,19169
-row_filter,wire_length_um,280909
+row_filter,wire_length_um,279595
 row_filter_eco,bench_pair_cycles,6098
 row_filter_eco,bench_view_cycles,201804
 row_filter_eco,bench_workload_from_ns,36653
 row_filter_eco,bench_workload_to_ns,301164
-row_filter_eco,cell_area_um2,2021.39
+row_filter_eco,cell_area_um2,1978.23
 row_filter_eco,core_area_um2,273651
 row_filter_eco,die_area_um2,276054
 row_filter_eco,eco_cells_changed,81
 row_filter_eco,excepted_endpoints,6917
 row_filter_eco,exceptions,14
-row_filter_eco,hold_slack_ns,0.003893
+row_filter_eco,hold_slack_ns,0.010359
 row_filter_eco,max_delays_ns,10.6667
 row_filter_eco,multicycles,29
 row_filter_eco,period_ns,0.666667
-row_filter_eco,power_mw,4.5585
-row_filter_eco,setup_slack_ns,-0.034738
-row_filter_eco,synth_cells,6529
+row_filter_eco,power_mw,4.56668
+row_filter_eco,setup_slack_ns,-0.033037
+row_filter_eco,synth_cells,6534
 row_filter_eco,timed_endpoints,19169
-row_filter_eco,wire_length_um,278351
+row_filter_eco,wire_length_um,276801
