@@ -146,19 +146,20 @@ F1     DRC at the top: 8 markers of M4.S.2 where   Each partition's M5 straps ke
        an M5 supply strap over a bank macro's pin  um from every memory pin edge; the
        edge drops V4 vias beside signal wire ends  floorplan check holds them to it
        (run 42)                                    (runs 43, 45, 48)
-F2     The rebin closed with single-digit          Rebin at 60% (351.540 um tall), port    passes,
-       margins, started at 58.9%, and a strap      buffers kept through every repair (run  overflow
-       shift of half a micron cost it up to 29 ps  45); SIGNOFF PASS at +6.7 and +3.7 ps   open
-       (run 43)                                    (run 48); global route overflow of 71
-                                                   tracks over the adjusted capacity
-                                                   stays
+F2     The rebin closed with single-digit          Rebin at 60% (351.540 um tall), port    passes
+       margins, started at 58.9%, and a strap      buffers kept through every repair (run
+       shift of half a micron cost it up to 29 ps  45); routing reserve by layer and a
+       (run 43)                                    whole global route after repair, so
+                                                   that detailed routing starts with no
+                                                   overflow (run 52); SIGNOFF PASS at
+                                                   +5.2 and +5.5 ps (run 54)
 F3     The ECO revision's 65% on ``out_ready``     Branch timed with ten cell pairs (run   open
        (finding R4)                                46); enables without logic timed,
                                                    about -11 ps (run 50); cause: the 5%
                                                    derate on the whole clock latency at
                                                    both ends, with no reconvergence
                                                    credit for a reference pin; ECO misses
-                                                   by 34.7 ps (run 49)
+                                                   by 33.0 ps (run 54)
 F4     The four-state reset check passed with the  The check holds an ID read through the  passes
        register port's reset cut                   reset and checks the port during it;
                                                    it fails with the reset cut (run 47)
@@ -172,9 +173,17 @@ F7     Mutant bars met with no margin; PAIRTIME    PAIRTIME against the lane per
        checked against 512 only, VIEWS never       the bench measures and 6,700 cycles,
        above 2                                     VIEWS against the views seen, a
                                                    full-scale view (run 48); the top's
-                                                   26 of 30 has no margin, and each
-                                                   survivor left changes nothing seen
-                                                   at the ports
+                                                   26 of 30 has no margin; every
+                                                   survivor of the three levels was
+                                                   simulated (run 53), and none changes
+                                                   a port in a way that the
+                                                   specification defines
+F8     The top's clock tree changes between        After the tree, clock gate groups and   passes
+       builds: rebuilt on new rebin views, one     registers over 10 ps late or 15 ps
+       gate's 24 registers came 46.3 ps late, and  early against the mean are sized or
+       in another build a reset copy 38 ps early   delayed, and the routed repair keeps
+       (run 52)                                    20 ps of setup (run 52); port skew
+                                                   28.0 ps, setup +18.9 ps (run 54)
 =====  ==========================================  ======================================  ==========
 
 4. Open points
@@ -183,10 +192,11 @@ F7     Mutant bars met with no margin; PAIRTIME    PAIRTIME against the lane per
 The points below remain after the runs so far.
 
 - Finding R4 and case F3: ``out_ready`` into the output clock gates misses the
-  ECO revision's 65% (run 49). The 5% derate acts on the whole clock latency
-  of the port budgets' reference register and of the gates, a mean of 566 ps
-  at SS and 349 ps at FF, and sign-off gives an input delay's reference pin
-  no reconvergence credit, so the two share their clock path on the run 48
+  ECO revision's 65% by 33.0 ps (run 54). The 5% derate acts on the whole
+  clock latency of the port budgets' reference register and of the gates, a
+  mean of 566 ps at SS and 349 ps at FF in run 49 and of 535 ps at SS in
+  run 54, and sign-off gives an input delay's reference pin no
+  reconvergence credit, so the two share their clock path on the run 48
   layout and still gain nothing from it; the earlier cause, no common clock
   path, was wrong (run 50). The ready path may take at most 65.2 ps at SS
   and needs 41.5 ps at FF. Ready straight into the gate enables, with no
@@ -194,7 +204,8 @@ The points below remain after the runs so far.
   that structure change and about 60 to 115 ps less clock latency at the
   top's registers, which means a new clock tree for the base revision's top;
   it has not been built.
-- The rebin's global route exceeds the router's adjusted capacity by 71
-  tracks on 71 gcell edges, all with free tracks; its detailed route ends
-  clean (run 45). A placement blockage at the memory pin edges made it worse
-  and was not kept.
+- The top's global route ends with one gcell edge over its free tracks and
+  about 100 tracks over the router's reserve, nearly all in the gap between
+  the two east lanes, where the output stage's pipeline registers stand
+  beside the channel east of the rebin (run 52). Its detailed route ends
+  clean. No fix was tried.

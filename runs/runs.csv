@@ -72,3 +72,13 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 51,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),2.9,,5.3,,0,2018.4,0.68,ca1abec
 51,row_filter_eco,make signoff from a clean checkout with --release (SIGNOFF FAIL: out_ready setup at 65%),-34.7,,3.9,,0,2021.4,0.68,ca1abec
 51,all levels,flat timing (both modes; both corners),7.5,0.0,8.5,,,,,ca1abec
+52,rebin,global route (placement aimed at 70% routing demand; not kept),,,,88,,,0.60,uncommitted
+52,rebin,global route (placement density 10 points lower; not kept),,,,77,,,0.60,uncommitted
+52,rebin,global route (reserve by layer; incremental routes after repair; not kept),,,,73,,,0.60,uncommitted
+52,rebin,sign-off before the clock retap (FAIL: clock slew 67.0 ps at TT; cell area record),4.9,,5.3,0,0,8037.2,0.60,uncommitted
+52,rebin,routed repair (reserve by layer; whole route after repair; clock retap) with sign-off slack and clocks,5.2,,5.5,0,,8023.1,0.60,uncommitted
+52,row_filter,first rebuild on the new rebin views (sign-off port skew 46.3 ps; not kept),2.7,,7.6,,,,,uncommitted
+52,row_filter,rebuild with register clock balancing and 20 ps routed setup margin with sign-off slack and clocks,18.9,,3.2,,,,,uncommitted
+53,filter_lane,bench coverage and mutants on the present bench (28 of 30; 15 of 20 control),,,,,,,,0f3a97f
+53,rebin,bench coverage and mutants on the present bench (29 of 30; 20 of 20 control),,,,,,,,0f3a97f
+53,row_filter,bench coverage and mutants on the present bench (26 of 30; 18 of 20 control),,,,,,,,0f3a97f
