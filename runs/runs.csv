@@ -82,3 +82,8 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 53,filter_lane,bench coverage and mutants on the present bench (28 of 30; 15 of 20 control),,,,,,,,0f3a97f
 53,rebin,bench coverage and mutants on the present bench (29 of 30; 20 of 20 control),,,,,,,,0f3a97f
 53,row_filter,bench coverage and mutants on the present bench (26 of 30; 18 of 20 control),,,,,,,,0f3a97f
+54,filter_lane,make signoff from a clean checkout with --release (SIGNOFF PASS),17.4,,9.6,,0,8158.5,0.67,808e5d5
+54,rebin,make signoff from a clean checkout with --release (SIGNOFF PASS),5.2,,5.5,0,0,8037.3,0.66,808e5d5
+54,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),18.9,,3.2,101,0,1979.0,0.68,808e5d5
+54,row_filter_eco,make signoff from a clean checkout with --release (SIGNOFF FAIL: out_ready setup at 65%; eco_cells_changed record 81 against 14),-33.0,,10.4,,0,1978.2,0.68,808e5d5
+54,all levels,flat timing (both modes; both corners),6.1,0.0,4.4,,,,,808e5d5

@@ -51,7 +51,7 @@ row_filter_eco,bench_workload_to_ns,301164
 row_filter_eco,cell_area_um2,1978.23
 row_filter_eco,core_area_um2,273651
 row_filter_eco,die_area_um2,276054
-row_filter_eco,eco_cells_changed,81
+row_filter_eco,eco_cells_changed,14
 row_filter_eco,excepted_endpoints,6917
 row_filter_eco,exceptions,14
 row_filter_eco,hold_slack_ns,0.010359
