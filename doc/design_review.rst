@@ -29,8 +29,8 @@ The lane bench has the runs pairs and resets, the rebin bench the runs views
 and resets. Every bench passes the sign-off command's lock, design and bench
 checks at its level, and both partitions pass their whole sign-off
 (SIGNOFF PASS, run 48), as does the base revision's top; all three did so
-again under the release bars from a clean checkout (run 51), where the ECO
-revision failed on its listed ready path. Runs are named by their record in
+again under the release bars from a clean checkout (runs 51 and 54), where
+the ECO revision failed on its listed ready path. Runs are named by their record in
 runs/.
 
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
@@ -97,9 +97,9 @@ runs/.
 |     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | top 0.59%)                 |                |
 |     | against a share of 1.5%.                 |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 51), | passes         |
-|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 93.0 ps, insertion    |                |
-|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 612.0 ps                   |                |
+| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 54), | passes         |
+|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 75.3 ps, insertion    |                |
+|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 584.5 ps                   |                |
 |     | 650 ps.                                  |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R11 | The top grid used M8 and M9, above the   | medium   | The top grid and its supply pins end | floorplan check of the     | passes         |
