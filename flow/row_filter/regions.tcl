@@ -44,6 +44,66 @@ proc region_members {block patterns taken} {
     list $members $area
 }
 
+# Logic that feeds a stage's registers alone belongs with them. Synthesis
+# leaves the registers' synchronous reset gates without their module's name,
+# so the name patterns miss them, and the placer then put 136 of them, with
+# about 300 buffers, just outside the output stage's region, in the mouth of
+# the channel between the two east lanes, where the stage's 192-bit bus
+# turns into that channel: its global route ended 101 tracks over the
+# router's reserve there, three gcell edges over their free tracks. A
+# combinational cell joins the region when each input that it drives is a
+# member's, through up to two levels.
+proc exclusive_fan_in {block members taken} {
+    set micron [$block getDbUnitsPerMicron]
+    set joined {}
+    set area   0.0
+    set set    [dict create]
+    foreach inst $members {
+        dict set set $inst 1
+    }
+    set front $members
+    for {set level 0} {$level < 2} {incr level} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm isClocked]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set cell [$driver getInst]
+                set master [$cell getMaster]
+                if {[dict exists $set $cell] || $cell in $taken || [$master isBlock] || [$master isSequential]
+                    || [$master getType] ne "CORE"} {
+                    continue
+                }
+                set only 1
+                foreach load [$net getITerms] {
+                    if {$load ne $driver && ![dict exists $set [$load getInst]]} {
+                        set only 0
+                        break
+                    }
+                }
+                if {!$only || [llength [$net getBTerms]]} {
+                    continue
+                }
+                dict set set $cell 1
+                lappend joined $cell
+                lappend next $cell
+                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+            }
+        }
+        set front $next
+    }
+    list $joined $area
+}
+
 proc make_region {block name members x0 y0 x1 y1} {
     set micron [$block getDbUnitsPerMicron]
     set box [lmap value [list $x0 $y0 $x1 $y1] step {54 270 54 270} {
@@ -140,6 +200,9 @@ foreach {name cells pattern} [list \
     ingest_stage $::env(REBIN_INGEST_CELLS) ingest_data* \
     output_stage $::env(REBIN_OUTPUT_CELLS) output_data*] {
     lassign [region_members $block $cells $taken] members
+    lassign [exclusive_fan_in $block $members $taken] fan_in
+    puts "regions: $name takes [llength $fan_in] cells that feed its registers alone"
+    lappend members {*}$fan_in
     make_region $block $name $members {*}[channel_beside_pins $block $plan_partitions u_rebin $pattern $plan_halo]
     lappend taken {*}$members
 }
