@@ -53,7 +53,7 @@ proc region_members {block patterns taken} {
 # router's reserve there, three gcell edges over their free tracks. A
 # combinational cell joins the region when each input that it drives is a
 # member's, through up to two levels.
-proc exclusive_fan_in {block members taken} {
+proc exclusive_fan_in {block members taken {starts {}}} {
     set micron [$block getDbUnitsPerMicron]
     set joined {}
     set area   0.0
@@ -61,7 +61,7 @@ proc exclusive_fan_in {block members taken} {
     foreach inst $members {
         dict set set $inst 1
     }
-    set front $members
+    set front [expr {[llength $starts] ? $starts : $members}]
     for {set level 0} {$level < 2} {incr level} {
         set next {}
         foreach inst $front {
@@ -131,8 +131,16 @@ set side [expr {sqrt($corner_area / $corner_density)}]
 set corner_y0 [expr {$core_y1 - $side}]
 make_region $block output_corner $corner [expr {$core_x1 - $side}] $corner_y0 $core_x1 $core_y1
 
-# FIFO band under it
+# FIFO band under it, with the read multiplexer: the logic that feeds the
+# output register's data inputs alone
 lassign [region_members $block $::env(OUTPUT_FIFO_CELLS) $corner] fifo fifo_area
+set registers [lmap inst $corner {
+    expr {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+lassign [exclusive_fan_in $block $corner $fifo $registers] fan_in fan_in_area
+puts "regions: output_fifo takes [llength $fan_in] cells that feed the output register alone"
+lappend fifo {*}$fan_in
+set fifo_area [expr {$fifo_area + $fan_in_area}]
 set height [expr {$fifo_area / $fifo_density / $fifo_width}]
 make_region $block output_fifo $fifo [expr {$core_x1 - $fifo_width}] [expr {$corner_y0 - $height}] \
     $core_x1 $corner_y0
