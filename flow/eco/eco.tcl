@@ -233,6 +233,27 @@ if {$edge ne "north"} {
 }
 
 set driver_reach [expr {$::env(ECO_DRIVER_REACH) * $units}]
+
+# The cell that drives a one-input cell's input, where that input is its
+# only load and the cell is neither frozen nor a register; empty otherwise
+proc single_load_source {inst frozen} {
+    set inputs [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+        return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set cell [$source getInst]
+    if {[dict exists $frozen [$cell getName]] || [[$cell getMaster] isSequential]} {
+        return ""
+    }
+    return $cell
+}
 set top_row [lindex [lsort -integer -decreasing [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
 
 set cells [cell_states]
@@ -260,10 +281,16 @@ foreach port $ports {
         if {[dict exists $frozen [$inst getName]]} {
             continue
         }
-        lassign [$inst getLocation] x y
-        if {abs($x - $pin_x) + abs($top_row - $y) > $driver_reach} {
-            $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $top_row
-            incr drivers
+        # The driver, and the single-load cells between it and the register
+        # (the inverter after the register's QN), which the base placed
+        # beside the east-edge pin
+        while {$inst ne ""} {
+            lassign [$inst getLocation] x y
+            if {abs($x - $pin_x) + abs($top_row - $y) > $driver_reach} {
+                $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $top_row
+                incr drivers
+            }
+            set inst [single_load_source $inst $frozen]
         }
     }
     set position [expr {$position + $step}]
@@ -273,7 +300,7 @@ set last [expr {$position - $step}]
 if {$last < $die_x0 + 2 * ($die_x1 - $die_x0) / 3} {
     error "eco: the output group leaves the eastern third of the north edge"
 }
-note [format "pins: %d output ports on %s of the north edge, x %.3f to %.3f um; %d drivers brought to them" \
+note [format "pins: %d output ports on %s of the north edge, x %.3f to %.3f um; %d drivers and cells before them brought to them" \
     [llength $ports] $layer $last $anchor $drivers]
 finish_edits $cells $nets $pin_nets
 
