@@ -159,7 +159,9 @@ F3     The ECO revision's 65% on ``out_ready``     Branch timed with ten cell pa
                                                    derate on the whole clock latency at
                                                    both ends, with no reconvergence
                                                    credit for a reference pin; ECO misses
-                                                   by 33.0 ps (run 54)
+                                                   by 24.2 ps on the base of run 55,
+                                                   whose clock latency is 33 ps lower
+                                                   (33.0 ps in run 54)
 F4     The four-state reset check passed with the  The check holds an ID read through the  passes
        register port's reset cut                   reset and checks the port during it;
                                                    it fails with the reset cut (run 47)
@@ -184,6 +186,14 @@ F8     The top's clock tree changes between        After the tree, clock gate gr
        in another build a reset copy 38 ps early   delayed, and the routed repair keeps
        (run 52)                                    20 ps of setup (run 52); port skew
                                                    28.0 ps, setup +18.9 ps (run 54)
+F9     The top's global route ended 101 tracks     Each pipeline stage's region beside     passes,
+       over the router's reserve on 98 gcell       the rebin takes the logic that feeds    one track
+       edges, 3 short of free tracks, at the       its registers alone, and the FIFO       left
+       mouth of the channel between the east       band the read multiplexer; the first
+       lanes: the output stage's 136 reset gates   route ends one track over on one edge
+       and their buffers stood there, outside      (the rebin's clock pin among its
+       the stage's region (runs 52, 54)            south-edge pins); layer reserves did
+                                                   not reach it (run 55)
 =====  ==========================================  ======================================  ==========
 
 4. Open points
@@ -192,10 +202,10 @@ F8     The top's clock tree changes between        After the tree, clock gate gr
 The points below remain after the runs so far.
 
 - Finding R4 and case F3: ``out_ready`` into the output clock gates misses the
-  ECO revision's 65% by 33.0 ps (run 54). The 5% derate acts on the whole
-  clock latency of the port budgets' reference register and of the gates, a
-  mean of 566 ps at SS and 349 ps at FF in run 49 and of 535 ps at SS in
-  run 54, and sign-off gives an input delay's reference pin no
+  ECO revision's 65% by 24.2 ps (run 55; 33.0 ps in run 54). The 5% derate
+  acts on the whole clock latency of the port budgets' reference register
+  and of the gates, a mean of 566 ps at SS and 349 ps at FF in run 49, of
+  535 ps at SS in run 54 and of 502 ps in run 55, and sign-off gives an input delay's reference pin no
   reconvergence credit, so the two share their clock path on the run 48
   layout and still gain nothing from it; the earlier cause, no common clock
   path, was wrong (run 50). The ready path may take at most 65.2 ps at SS
@@ -204,8 +214,8 @@ The points below remain after the runs so far.
   that structure change and about 60 to 115 ps less clock latency at the
   top's registers, which means a new clock tree for the base revision's top;
   it has not been built.
-- The top's global route ends with one gcell edge over its free tracks and
-  about 100 tracks over the router's reserve, nearly all in the gap between
-  the two east lanes, where the output stage's pipeline registers stand
-  beside the channel east of the rebin (run 52). Its detailed route ends
-  clean. No fix was tried.
+- Case F9: the top's global route now ends one track over the router's
+  reserve on one gcell edge, at the rebin's clock pin among its south-edge
+  configuration pins (run 55), where it ended about 100 tracks over at the
+  mouth of the channel between the east lanes (runs 52 and 54). Its
+  detailed route ends clean. Moving the rebin's clock pin was not tried.
