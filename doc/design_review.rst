@@ -58,9 +58,9 @@ runs/.
 |     | ``out_valid`` high through the reset.    |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R4  | In the ECO revision 213 ps remain inside | high     | Output register and ready tree in    | output budget of the       | 55% met; 65%   |
-|     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 48);       | open (-34.7 ps |
+|     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 48);       | open (-24.2 ps |
 |     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | branch timing (run 46);    | on out_ready,  |
-|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  | ECO sign-off (run 49);     | run 49)        |
+|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  | ECO sign-off (run 49);     | run 55)        |
 |     | ps where the output stage was first      |          | as the root, about eight clock-gate  | enables without logic (run |                |
 |     | placed.                                  |          | enables in place of the selects,     | 50)                        |                |
 |     |                                          |          | SLVT allowed on the ready cone.      |                            |                |
@@ -97,9 +97,9 @@ runs/.
 |     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | top 0.59%)                 |                |
 |     | against a share of 1.5%.                 |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 54), | passes         |
-|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 75.3 ps, insertion    |                |
-|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 584.5 ps                   |                |
+| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 56), | passes         |
+|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 60.4 ps, insertion    |                |
+|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 565.1 ps                   |                |
 |     | 650 ps.                                  |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R11 | The top grid used M8 and M9, above the   | medium   | The top grid and its supply pins end | floorplan check of the     | passes         |
@@ -177,8 +177,8 @@ F7     Mutant bars met with no margin; PAIRTIME    PAIRTIME against the lane per
                                                    full-scale view (run 48); the top's
                                                    26 of 30 has no margin; every
                                                    survivor of the three levels was
-                                                   simulated (run 53), and none changes
-                                                   a port in a way that the
+                                                   simulated (runs 53 and 56), and none
+                                                   changes a port in a way that the
                                                    specification defines
 F8     The top's clock tree changes between        After the tree, clock gate groups and   passes
        builds: rebuilt on new rebin views, one     registers over 10 ps late or 15 ps

@@ -87,3 +87,9 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 54,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),18.9,,3.2,101,0,1979.0,0.68,808e5d5
 54,row_filter_eco,make signoff from a clean checkout with --release (SIGNOFF FAIL: out_ready setup at 65%; eco_cells_changed record 81 against 14),-33.0,,10.4,,0,1978.2,0.68,808e5d5
 54,all levels,flat timing (both modes; both corners),6.1,0.0,4.4,,,,,808e5d5
+55,row_filter,top global route trials on stage regions (kept: stage fan-in and read multiplexer in the FIFO band; GR setup at 55%),-6.2,,,1,,,,uncommitted
+55,filter_lane,make signoff from a clean checkout with --release (SIGNOFF PASS),17.4,,9.6,,0,8158.5,0.67,a9ebc60
+55,rebin,make signoff from a clean checkout with --release (SIGNOFF PASS),5.2,,5.5,0,0,8037.3,0.66,a9ebc60
+55,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),20.3,,4.5,1,0,2018.9,0.68,a9ebc60
+56,all levels,CI from a clean checkout and flat timing (both modes; both corners),6.1,0.0,5.1,,,,,a9ebc60
+56,row_filter_eco,signoff run --release on a clean build of a9ebc60 (SIGNOFF FAIL: out_ready setup at 65%; listed),-24.2,,7.1,1,0,2030.1,0.68,a9ebc60
