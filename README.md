@@ -49,8 +49,8 @@ macros rest on their typical-only timing view and are estimates.
 | Starting utilization, lane and rebin | 62%, 60% | 62.0%, 60.0% | 45 |
 | Channels between partitions | <= 12 um | 11.982 um | 16 |
 | Static IR drop, share of each level | <= 1.5% | lane 1.47%, rebin 1.06%, top 0.70% | 55 |
-| Pair time of a lane | <= 6,700 cycles | 6,098 (top bench) | 54 (bench) |
-| View time | about 215,000 cycles | 201,804 | 54 (bench) |
+| Pair time of a lane | <= 6,700 cycles | 6,098 (top bench) | 56 (bench) |
+| View time | about 215,000 cycles | 201,804 | 56 (bench) |
 | Placed cells, whole block | about 330,000 | 298,234 | 55 |
 
 The block holds fewer cells than the specification's estimate of 330,000
