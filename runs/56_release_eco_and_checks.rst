@@ -117,6 +117,9 @@ Hold at FF is +7.1 ps, 262 top-level cells are changed, and the mutants
 stand at 26 of 30 and 18 of 20 in control logic, with the survivors of run
 53 (3, 4, 16 and 26; 91 and 93 in control logic).
 
+After the documents of this run were written, ``.ci/run`` passed again in
+a clean clone of commit 5e47c22, in 1,020 s.
+
 What was not run
 ================
 
