@@ -88,10 +88,19 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/common/repair_sett
 
 # The partitions' views give the insertion delay of their own trees, which
 # the tree builder balances against the top's registers, so the top tree
-# reaches the partition clock pins that much earlier. LVT clock cells, as in
-# the partitions, and the top's own skew held to a quarter of the flat limit.
+# reaches the partition clock pins that much earlier.
+#
+# The ECO revision's ready path at 65% loses the 5% derate on the whole
+# clock latency of the reference register and of the output clock gates, so
+# the top's latency sets it (run 50). With LVT cells and a skew bound of 30
+# ps the tree builder padded every branch up to the output FIFO's in the
+# north-east corner (a mean of 540 ps at SS at the tree stage). SLVT clock
+# cells, which are faster at SS for about the same delay at FF, and a bound
+# of 50 ps, under half of the specification's 120 ps flat limit, gave a mean
+# of 438 ps at SS and 293 ps at FF there, and 409 ps at SS after routing
+# (run 57). The top's clock cells add about 0.1% to the SLVT share.
 CLOCK_CELLS   = BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
-export CTS_ARGS = -buf_list {$(CLOCK_CELLS:%=%_ASAP7_75t_L)} -root_buf BUFx24_ASAP7_75t_L -max_skew 30
+export CTS_ARGS = -buf_list {$(CLOCK_CELLS:%=%_ASAP7_75t_SL)} -root_buf BUFx24_ASAP7_75t_SL -max_skew 50
 
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree is built, and timing is repaired after that.
