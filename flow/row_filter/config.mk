@@ -95,10 +95,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/common/repair_sett
 # the top's latency sets it (run 50). With LVT cells and a skew bound of 30
 # ps the tree builder padded every branch up to the output FIFO's in the
 # north-east corner (a mean of 540 ps at SS at the tree stage). SLVT clock
-# cells, which are faster at SS for about the same delay at FF, and a bound
-# of 50 ps, under half of the specification's 120 ps flat limit, gave a mean
-# of 438 ps at SS and 293 ps at FF there, and 409 ps at SS after routing
-# (run 57). The top's clock cells add about 0.1% to the SLVT share.
+# cells took 42 ps off that mean at SS and almost nothing at FF; with a
+# bound of 50 ps, under half of the specification's 120 ps flat limit, they
+# gave 438 ps at SS and 293 ps at FF there, and 419 ps at SS at sign-off,
+# with the SLVT share of all cells unchanged at 10.6% (run 57).
 CLOCK_CELLS   = BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
 export CTS_ARGS = -buf_list {$(CLOCK_CELLS:%=%_ASAP7_75t_SL)} -root_buf BUFx24_ASAP7_75t_SL -max_skew 50
 
