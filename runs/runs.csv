@@ -93,3 +93,10 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 55,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),20.3,,4.5,1,0,2018.9,0.68,a9ebc60
 56,all levels,CI from a clean checkout and flat timing (both modes; both corners),6.1,0.0,5.1,,,,,a9ebc60
 56,row_filter_eco,signoff run --release on a clean build of a9ebc60 (SIGNOFF FAIL: out_ready setup at 65%; listed),-24.2,,7.1,1,0,2030.1,0.68,a9ebc60
+57,row_filter,clock tree trials on the placed top (16 settings of the tree builder; kept SLVT clock cells and a 50 ps skew bound; out_ready at 65% +3.2 ps setup and -1.9 ps hold before the routed repair),-9.0,,-1.9,,,,,uncommitted
+57,row_filter_eco,three trial trees through the ECO stage; sign-off timing checks of the ECO revision on the kept one (pass),6.5,,7.6,,,,,e459671
+57,filter_lane,make signoff from a clean checkout with --release (SIGNOFF PASS),17.4,,9.6,,0,8158.5,0.67,4e40c5c
+57,rebin,make signoff from a clean checkout with --release (SIGNOFF PASS),5.2,,5.5,0,0,8037.3,0.66,4e40c5c
+57,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),23.5,,10.8,3,0,2018.6,0.68,4e40c5c
+57,row_filter_eco,make signoff from a clean checkout with --release (SIGNOFF PASS),6.5,,7.6,3,0,2008.6,0.68,4e40c5c
+57,all levels,CI from a clean checkout and flat timing (both modes; both corners),6.1,0.0,10.8,,,,,4e40c5c
