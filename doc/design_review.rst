@@ -58,12 +58,15 @@ runs/.
 |     | ``out_valid`` high through the reset.    |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R4  | In the ECO revision 213 ps remain inside | high     | Output register and ready tree in    | output budget of the       | 55% met; 65%   |
-|     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 48);       | open (-24.2 ps |
-|     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | branch timing (run 46);    | on out_ready,  |
-|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  | ECO sign-off (run 49);     | run 55)        |
-|     | ps where the output stage was first      |          | as the root, about eight clock-gate  | enables without logic (run |                |
-|     | placed.                                  |          | enables in place of the selects,     | 50)                        |                |
-|     |                                          |          | SLVT allowed on the ready cone.      |                            |                |
+|     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 48);       | met (setup     |
+|     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | branch timing (run 46);    | +6.5 ps, hold  |
+|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  | ECO sign-off (run 49);     | +7.6 ps, run   |
+|     | ps where the output stage was first      |          | as the root, about eight clock-gate  | enables without logic (run | 57)            |
+|     | placed.                                  |          | enables in place of the selects,     | 50); top tree latency and  |                |
+|     |                                          |          | SLVT allowed on the ready cone; the  | ECO sign-off timing (run   |                |
+|     |                                          |          | top's clock tree of SLVT cells under | 57)                        |                |
+|     |                                          |          | a 50 ps skew bound, which lowers the |                            |                |
+|     |                                          |          | derate on its latency (run 57).      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R5  | ``rst_n`` falls and the synchronizer     | medium   | A domain is in reset while its       | top bench, registers,      | passes         |
 |     | passes it two edges later, so            |          | synchronized reset is asserted.      | workload and core reset;   |                |
@@ -97,9 +100,9 @@ runs/.
 |     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | top 0.59%)                 |                |
 |     | against a share of 1.5%.                 |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 56), | passes         |
-|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 60.4 ps, insertion    |                |
-|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 565.1 ps                   |                |
+| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 57), | passes         |
+|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 66.4 ps, insertion    |                |
+|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 466.9 ps                   |                |
 |     | 650 ps.                                  |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R11 | The top grid used M8 and M9, above the   | medium   | The top grid and its supply pins end | floorplan check of the     | passes         |
@@ -153,15 +156,17 @@ F2     The rebin closed with single-digit          Rebin at 60% (351.540 um tall
                                                    that detailed routing starts with no
                                                    overflow (run 52); SIGNOFF PASS at
                                                    +5.2 and +5.5 ps (run 54)
-F3     The ECO revision's 65% on ``out_ready``     Branch timed with ten cell pairs (run   open
+F3     The ECO revision's 65% on ``out_ready``     Branch timed with ten cell pairs (run   passes
        (finding R4)                                46); enables without logic timed,
                                                    about -11 ps (run 50); cause: the 5%
                                                    derate on the whole clock latency at
                                                    both ends, with no reconvergence
-                                                   credit for a reference pin; ECO misses
-                                                   by 24.2 ps on the base of run 55,
-                                                   whose clock latency is 33 ps lower
-                                                   (33.0 ps in run 54)
+                                                   credit for a reference pin; the top's
+                                                   tree of SLVT cells under a 50 ps skew
+                                                   bound takes the mean register latency
+                                                   at SS from 502 to 419 ps, and the ECO
+                                                   revision's timing checks pass at +6.5
+                                                   ps setup and +7.6 ps hold (run 57)
 F4     The four-state reset check passed with the  The check holds an ID read through the  passes
        register port's reset cut                   reset and checks the port during it;
                                                    it fails with the reset cut (run 47)
@@ -201,19 +206,14 @@ F9     The top's global route ended 101 tracks     Each pipeline stage's region 
 
 The points below remain after the runs so far.
 
-- Finding R4 and case F3: ``out_ready`` into the output clock gates misses the
-  ECO revision's 65% by 24.2 ps (run 55; 33.0 ps in run 54). The 5% derate
-  acts on the whole clock latency of the port budgets' reference register
-  and of the gates, a mean of 566 ps at SS and 349 ps at FF in run 49, of
-  535 ps at SS in run 54 and of 502 ps in run 55, and sign-off gives an input delay's reference pin no
-  reconvergence credit, so the two share their clock path on the run 48
-  layout and still gain nothing from it; the earlier cause, no common clock
-  path, was wrong (run 50). The ready path may take at most 65.2 ps at SS
-  and needs 41.5 ps at FF. Ready straight into the gate enables, with no
-  logic between, still misses by about 11 ps (run 50). Meeting 65% needs
-  that structure change and about 60 to 115 ps less clock latency at the
-  top's registers, which means a new clock tree for the base revision's top;
-  it has not been built.
+- Finding R4 and case F3 are closed by run 57: the ECO revision's
+  ``out_ready`` meets 65% once the top's clock tree, built of SLVT cells
+  under a 50 ps skew bound, no longer pads every branch to the output
+  FIFO's latency. Its margins are thin (setup +6.5 ps at SS, hold +7.6 ps
+  at FF at sign-off), and the tree builder's mean latency at the tree stage
+  ranged from 438 to 623 ps over the bounds tried, not in step with the
+  bound, so a change of the top's netlist or floorplan needs the ready
+  window timed again.
 - Case F9: the top's global route now ends one track over the router's
   reserve on one gcell edge, at the rebin's clock pin among its south-edge
   configuration pins (run 55), where it ended about 100 tracks over at the
