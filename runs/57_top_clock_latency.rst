@@ -179,3 +179,6 @@ The top's global route ends 3 tracks over the router's reserve on 3 gcell
 edges after its first route, one at the rebin's clock pin as in run 55 and
 two at the output corner (x 727.3 um, y 360.2 and 361.4 um); the detailed
 route ends with no violation. That stays open.
+
+CI passed again on a clean clone of the documents' commit 1ad4e95, with an
+empty HOME, in 1,038 s.
