@@ -256,6 +256,33 @@ proc single_load_source {inst frozen} {
 }
 set top_row [lindex [lsort -integer -decreasing [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
 
+# The base revision's port chains are members of the region beside their
+# east-edge pins (region_buffers.tcl). A cell that the move brings to a north
+# pin leaves that region, and joins the one that holds its new place, if any,
+# so that legalization keeps it by its pin.
+proc move_region {inst} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x0 y0
+    set x1 [expr {$x0 + [$master getWidth]}]
+    set y1 [expr {$y0 + [$master getHeight]}]
+    set target NULL
+    foreach region [$::block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+            set target $region
+        }
+    }
+    set current [$inst getRegion]
+    if {$current ne $target} {
+        if {$current ne "NULL"} {
+            $current removeInst $inst
+        }
+        if {$target ne "NULL"} {
+            $target addInst $inst
+        }
+    }
+}
+
 set cells [cell_states]
 set nets [net_states]
 global_route -start_incremental
@@ -288,6 +315,7 @@ foreach port $ports {
             lassign [$inst getLocation] x y
             if {abs($x - $pin_x) + abs($top_row - $y) > $driver_reach} {
                 $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $top_row
+                move_region $inst
                 incr drivers
             }
             set inst [single_load_source $inst $frozen]

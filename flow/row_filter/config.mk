@@ -108,6 +108,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 
+# Port buffers and repair buffers join the regions from the tree's repair on
+# (region_buffers.tcl). The output ports' chains stand in the output corner,
+# between both revisions' pins: the base revision's reach 23 um south of it
+# along the east edge, the ECO revision's 23 um west of it along the north
+# edge. Taken in from global placement on, they changed the placement that
+# the tree was built on, and the ECO revision's ready path lost 14 ps with
+# the tree's new latencies (run 58).
+export REGION_PORTS           = out_*
+export REGION_PORT_REGION     = output_corner
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -115,7 +125,7 @@ export HOLD_SLACK_MARGIN      = 15
 # Repair on the global routes of failing paths alone, with the constraints
 # read again, as in the partitions
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/post_grt.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_grt.tcl
 
 # Sign-off read the top's ingest enable paths up to 15 ps below the routed
 # repair's own figure, since its mean clock arrival comes out later there.

@@ -117,6 +117,9 @@ insert_buffer -buffer_cell $output_gate_delay -load_pins [get_pins [get_full_nam
 # Constraints and repair
 # ----------------------------------------------------------------------------
 
+# The repair's buffers join their regions before its detailed placement.
+source [file dirname [info script]]/region_buffers.tcl
+
 # The port budgets count from the mean clock arrival at the registers,
 # which is known only now, so the constraints are read again before timing
 # repair. The flow has dropped SDC_FILE by this step.

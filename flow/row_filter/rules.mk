@@ -164,7 +164,7 @@ define top_stage_report
 endef
 
 # Clock tree, with the constraints read again and timing repaired after it
-$(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_DIR)/3_place.def $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl flow/common/repair_settings.tcl \
+$(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_DIR)/3_place.def $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/region_buffers.tcl flow/common/repair_settings.tcl \
 	constraints/row_filter.sdc tools/tools.mk,$(FLOW_DONT_USE)))
 
 $(TOP_DIR)/4_cts.def: $(TOP_DIR)/cts.sum
@@ -175,7 +175,7 @@ $(TOP_DIR)/4_cts.def: $(TOP_DIR)/cts.sum
 	$(call top_stage_report,4_cts,placement)
 
 # Global route, with repair on its parasitics
-$(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_DIR)/4_cts.def $(TOP_FLOW)/config.mk flow/common/post_grt.tcl flow/common/repair_settings.tcl tools/pnr_procs.tcl tools/tools.mk,))
+$(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_DIR)/4_cts.def $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_grt.tcl $(TOP_FLOW)/region_buffers.tcl flow/common/post_grt.tcl flow/common/repair_settings.tcl tools/pnr_procs.tcl tools/tools.mk,))
 
 $(TOP_DIR)/5_1_grt.def: $(TOP_DIR)/grt.sum
 	@echo "global route: row_filter"
