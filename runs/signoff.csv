@@ -30,36 +30,36 @@ row_filter,bench_pair_cycles,6098
 row_filter,bench_view_cycles,201804
 row_filter,bench_workload_from_ns,36653
 row_filter,bench_workload_to_ns,301164
-row_filter,cell_area_um2,2018.59
+row_filter,cell_area_um2,1998.74
 row_filter,core_area_um2,273651
 row_filter,die_area_um2,276054
 row_filter,excepted_endpoints,6917
 row_filter,exceptions,14
-row_filter,hold_slack_ns,0.010799
+row_filter,hold_slack_ns,0.011424
 row_filter,max_delays_ns,10.6667
 row_filter,multicycles,29
 row_filter,period_ns,0.666667
-row_filter,power_mw,4.52397
-row_filter,setup_slack_ns,0.023451
+row_filter,power_mw,4.49968
+row_filter,setup_slack_ns,0.034124
 row_filter,synth_cells,6534
 row_filter,timed_endpoints,19169
-row_filter,wire_length_um,269511
+row_filter,wire_length_um,268597
 row_filter_eco,bench_pair_cycles,6098
 row_filter_eco,bench_view_cycles,201804
 row_filter_eco,bench_workload_from_ns,36653
 row_filter_eco,bench_workload_to_ns,301164
-row_filter_eco,cell_area_um2,2008.58
+row_filter_eco,cell_area_um2,1998.29
 row_filter_eco,core_area_um2,273651
 row_filter_eco,die_area_um2,276054
-row_filter_eco,eco_cells_changed,181
+row_filter_eco,eco_cells_changed,215
 row_filter_eco,excepted_endpoints,6917
 row_filter_eco,exceptions,14
-row_filter_eco,hold_slack_ns,0.007591
+row_filter_eco,hold_slack_ns,0.007271
 row_filter_eco,max_delays_ns,10.6667
 row_filter_eco,multicycles,29
 row_filter_eco,period_ns,0.666667
-row_filter_eco,power_mw,4.49519
-row_filter_eco,setup_slack_ns,0.006493
+row_filter_eco,power_mw,4.49013
+row_filter_eco,setup_slack_ns,0.003334
 row_filter_eco,synth_cells,6534
 row_filter_eco,timed_endpoints,19169
-row_filter_eco,wire_length_um,266678
+row_filter_eco,wire_length_um,267003
