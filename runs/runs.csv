@@ -100,3 +100,13 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 57,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),23.5,,10.8,3,0,2018.6,0.68,4e40c5c
 57,row_filter_eco,make signoff from a clean checkout with --release (SIGNOFF PASS),6.5,,7.6,3,0,2008.6,0.68,4e40c5c
 57,all levels,CI from a clean checkout and flat timing (both modes; both corners),6.1,0.0,10.8,,,,,4e40c5c
+58,row_filter,trial A: output chains join regions from global placement on (ECO stage ready -6.9 ps; not kept),25.4,,13.0,1,,,,uncommitted
+58,row_filter,trial B: chains from the tree's repair on into the region beside their pins (ECO outputs -4.6 ps; not kept),26.0,,6.3,1,,,,uncommitted
+58,row_filter,trial C: every output chain in the corner from the tree's repair on (kept),28.9,,10.0,1,,,,9a18bd0
+58,row_filter,trial D: C with the partition clock nets at the default rule (7 edges over reserve in the corner; not kept),26.8,,5.6,7,,,,uncommitted
+58,row_filter,trial E: C without out_ready's chain (ECO ready -2.7 ps at sign-off; not kept),24.9,,6.6,1,,,,uncommitted
+58,filter_lane,make signoff from a clean checkout with --release (SIGNOFF PASS),17.4,,9.6,,0,8158.5,0.67,3e5cbc8
+58,rebin,make signoff from a clean checkout with --release (SIGNOFF PASS),5.2,,5.5,0,0,8037.3,0.66,3e5cbc8
+58,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),34.1,,11.4,1,0,1998.7,0.68,3e5cbc8
+58,row_filter_eco,make signoff from a clean checkout with --release (its sign-off run again by its own target after the disk filled; SIGNOFF PASS),3.3,,7.3,1,0,1998.3,0.68,3e5cbc8
+58,all levels,CI from a clean checkout and flat timing (both modes; both corners),6.1,0.0,10.0,,,,,3e5cbc8
