@@ -59,9 +59,9 @@ runs/.
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R4  | In the ECO revision 213 ps remain inside | high     | Output register and ready tree in    | output budget of the       | 55% met; 65%   |
 |     | for ``out_ready``. The driver model, 150 |          | the north-east corner, ``out_ready`` | routed top (run 48);       | met (setup     |
-|     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | branch timing (run 46);    | +6.5 ps, hold  |
-|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  | ECO sign-off (run 49);     | +7.6 ps, run   |
-|     | ps where the output stage was first      |          | as the root, about eight clock-gate  | enables without logic (run | 57)            |
+|     | um of wire, two buffer levels and about  |          | and ``out_valid`` at the corner end  | branch timing (run 46);    | +3.3 ps, hold  |
+|     | 400 multiplexer selects need 241 to 300  |          | of both pin orders, the port buffer  | ECO sign-off (run 49);     | +7.3 ps, run   |
+|     | ps where the output stage was first      |          | as the root, about eight clock-gate  | enables without logic (run | 58)            |
 |     | placed.                                  |          | enables in place of the selects,     | 50); top tree latency and  |                |
 |     |                                          |          | SLVT allowed on the ready cone; the  | ECO sign-off timing (run   |                |
 |     |                                          |          | top's clock tree of SLVT cells under | 57)                        |                |
@@ -100,9 +100,9 @@ runs/.
 |     | Straps sized for 3 W/mm2 drop 2.1%       |          |                                      | top 0.59%)                 |                |
 |     | against a share of 1.5%.                 |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
-| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 57), | passes         |
-|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 66.4 ps, insertion    |                |
-|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 466.9 ps                   |                |
+| R10 | Two clock trees of 300 ps with the 5%    | medium   | The top tree is planned at 240 ps    | flat clock check (run 58), | passes         |
+|     | late derate and the 34 ps clock driver   |          | and each partition tree at 300 ps,   | skew 66.2 ps, insertion    |                |
+|     | give 664 ps of insertion delay against   |          | about 601 ps in all.                 | 466.0 ps                   |                |
 |     | 650 ps.                                  |          |                                      |                            |                |
 +-----+------------------------------------------+----------+--------------------------------------+----------------------------+----------------+
 | R11 | The top grid used M8 and M9, above the   | medium   | The top grid and its supply pins end | floorplan check of the     | passes         |
@@ -166,7 +166,9 @@ F3     The ECO revision's 65% on ``out_ready``     Branch timed with ten cell pa
                                                    bound takes the mean register latency
                                                    at SS from 502 to 419 ps, and the ECO
                                                    revision's timing checks pass at +6.5
-                                                   ps setup and +7.6 ps hold (run 57)
+                                                   ps setup and +7.6 ps hold (run 57),
+                                                   +3.3 ps and +7.3 ps with the output
+                                                   chains in the corner (run 58)
 F4     The four-state reset check passed with the  The check holds an ID read through the  passes
        register port's reset cut                   reset and checks the port during it;
                                                    it fails with the reset cut (run 47)
@@ -198,7 +200,13 @@ F9     The top's global route ended 101 tracks     Each pipeline stage's region 
        lanes: the output stage's 136 reset gates   route ends one track over on one edge
        and their buffers stood there, outside      (the rebin's clock pin among its
        the stage's region (runs 52, 54)            south-edge pins); layer reserves did
-                                                   not reach it (run 55)
+                                                   not reach it (run 55). Run 57's tree
+                                                   left 3 tracks on 3 edges, two beside
+                                                   the output corner, where the output
+                                                   ports' buffers and inverters stood
+                                                   outside its region; they join it from
+                                                   the tree's repair on, and one track on
+                                                   one edge is left (run 58)
 =====  ==========================================  ======================================  ==========
 
 4. Open points
@@ -209,13 +217,18 @@ The points below remain after the runs so far.
 - Finding R4 and case F3 are closed by run 57: the ECO revision's
   ``out_ready`` meets 65% once the top's clock tree, built of SLVT cells
   under a 50 ps skew bound, no longer pads every branch to the output
-  FIFO's latency. Its margins are thin (setup +6.5 ps at SS, hold +7.6 ps
-  at FF at sign-off), and the tree builder's mean latency at the tree stage
-  ranged from 438 to 623 ps over the bounds tried, not in step with the
-  bound, so a change of the top's netlist or floorplan needs the ready
-  window timed again.
-- Case F9: the top's global route now ends one track over the router's
-  reserve on one gcell edge, at the rebin's clock pin among its south-edge
-  configuration pins (run 55), where it ended about 100 tracks over at the
-  mouth of the channel between the east lanes (runs 52 and 54). Its
-  detailed route ends clean. Moving the rebin's clock pin was not tried.
+  FIFO's latency. Its margins are thin (setup +3.3 ps at SS, hold +7.3 ps
+  at FF at sign-off in run 58, against +6.5 ps and +7.6 ps in run 57), and
+  the tree builder's mean latency at the tree stage ranged from 438 to 623
+  ps over the bounds tried, not in step with the bound, so a change of the
+  top's netlist, floorplan or placement needs the ready window timed again.
+  The five variants of the output corner's contents that run 58 tried
+  moved the ECO stage's own figure for the ready path's setup at SS by
+  -14.0 to +0.3 ps against run 57's.
+- Case F9: the top's global route ends one track over the router's reserve
+  on one gcell edge, at the rebin's clock pin, which the rebin's pin plan
+  puts 0.19 um and 0.38 um from its neighbouring configuration pins on M5
+  (runs 55 to 58), where it ended about 100 tracks over at the mouth of the
+  channel between the east lanes (runs 52 and 54). Its detailed route ends
+  clean. Moving the rebin's clock pin needs the rebin built again, and was
+  not tried.

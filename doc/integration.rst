@@ -21,7 +21,7 @@ Item                        Value
 ==========================  ===========================================================
 Outline                     743.040 x 371.520 um, 2:1 (run 16)
 Memories                    101 SRAM macros of the ASAP7 kit
-Cells                       298,760 placed (run 57)
+Cells                       298,494 placed (run 58)
 Core clock                  ``clk``, 1.5 GHz
 Register clock              ``reg_clk``, 250 MHz, asynchronous to ``clk``
 Supply                      0.7 V typical, one domain (VDD, VSS)
@@ -42,13 +42,13 @@ Item                        Base revision                 ECO revision
 ==========================  ============================  ============================
 Output pins                 east edge, M4                 north edge, M5, eastern third
 Output and ready budget     55% (366.7 ps outside)        65% (433.3 ps outside)
-Top-level cells             as built                      181 added, resized or moved
-                                                          (at most 1,500), run 57
+Top-level cells             as built                      215 added, resized or moved
+                                                          (at most 1,500), run 58
 Outline, other pins         743.040 x 371.520 um          unchanged
 Partitions, clock tree      as built                      unchanged
 Logic                       frozen RTL                    equivalent to the frozen RTL
 Hand-off views              ``build/handoff/base/``       ``build/handoff/eco/``
-Sign-off (run 57, release   SIGNOFF PASS                  SIGNOFF PASS
+Sign-off (run 58, release   SIGNOFF PASS                  SIGNOFF PASS
 bars)
 ==========================  ============================  ============================
 
@@ -128,7 +128,7 @@ both        100 MHz      scan shift, with ``scan_en`` at 1
 ==========  ===========  ======================================================================
 
 The insertion delay of ``clk`` inside the block, measured flat across the
-levels at the slow corner, is 466.9 ps with 66.4 ps of skew (run 57),
+levels at the slow corner, is 466.0 ps with 66.2 ps of skew (run 58),
 against limits of 650 ps and 120 ps. The chip balances its clock to the
 block's ``clk`` pin with this insertion delay.
 
@@ -284,9 +284,9 @@ cross its M6 straps. A chip grid with its M8 straps farther apart than 40 um
 adds drop that the block's sign-off does not cover. The drop of the chip's
 own grid down to the crossings is the chip's.
 
-Signed off in this way (run 57), a lane drops 10.3 mV (1.47%) against its
+Signed off in this way (run 58), a lane drops 10.3 mV (1.47%) against its
 share of 10.5 mV and draws 170.0 mW in the workload, the rebin drops 7.5 mV
-(1.06%) and draws 223.2 mW, and the top's own grid drops 6.0 mV (0.86%). These
+(1.06%) and draws 223.2 mW, and the top's own grid drops 6.6 mV (0.95%). These
 power figures include the memories' power as their typical-only views give
 it, and are estimates. The grid is sized for 4.3 W/mm2 anywhere in the
 block, which is the density of a memory macro.
@@ -316,14 +316,16 @@ shift mode the scan ports keep 40% of the 10 ns period. The register port
 runs on ``reg_clk`` only, and the host needs no relation to ``clk``.
 
 The base revision meets its 55% budget and the ECO revision its 65% budget
-at sign-off (run 57). The ECO revision's ``out_ready`` into the enables of
-the output stage's clock gates is its tightest path, with +6.5 ps of setup
-at SS and +7.6 ps of hold at FF. It depends on the base revision's clock
+at sign-off (run 58). The ECO revision's ``out_ready`` into the enables of
+the output stage's clock gates is its tightest path, with +3.3 ps of setup
+at SS and +7.3 ps of hold at FF. It depends on the base revision's clock
 latency, which the ECO may not change: the 5% derate acts on the whole
 latency of the register that the port budgets count from and of the gates,
-419 ps at SS and 282 ps at FF (run 57; 502 ps at SS in run 55, when the
-path missed 65% by 24.2 ps). A new build of the base revision's top that
-changes its clock tree needs the ECO revision timed again.
+419 ps at SS and 282 ps at FF (run 57, on the tree that run 58 keeps; 502
+ps at SS in run 55, when the path missed 65% by 24.2 ps). A new build of
+the base revision's top that changes its clock tree, or the placement of
+the output corner, needs the ECO revision timed again: the variants of the
+corner's contents in run 58 moved the path by several ps either way.
 
 8. What the chip provides
 =========================
