@@ -213,3 +213,6 @@ The sign-off command ran on two trials only, with ``--only slack`` (and
 ``frozen`` for C's ECO revision): C, both revisions, and E, its ECO
 revision. Trials A, B and D are judged by the flow's own figures.
 The make signoff run did not run end to end in one piece, as told above.
+
+After the documents of this run were written, ``.ci/run`` passed again in
+a clean clone of commit f4fcefe, with an empty home, in 1,027 s.
