@@ -93,10 +93,12 @@ set_output_delay {*}$core_clock -max $delay $outputs
 set_output_delay {*}$core_clock -min 0      $outputs
 
 # scan_en and the scan inputs change only while both clocks run at the 10 ns
-# shift rate, so their paths are given 15 core cycles for setup.
-set_multicycle_path -setup 15 -from $inputs
+# shift rate, so their paths to the clk registers are given 15 core cycles
+# for setup. scan_en's paths to the reg_clk registers have a bound of their
+# own below.
+set_multicycle_path -setup 15 -from $inputs -to [get_clocks clk]
 # Their hold check stays at the launch edge.
-set_multicycle_path -hold 14 -from $inputs
+set_multicycle_path -hold 14 -from $inputs -to [get_clocks clk]
 
 # The scan outputs are sampled only at the shift rate, so their paths are
 # given 15 core cycles for setup.
@@ -145,12 +147,17 @@ set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks c
 # scan_en, timed on clk, also reaches the register-port flops. It changes
 # only at the shift rate, so those paths get one shift cycle from the port in
 # place of the bound above, which counts from a clk register and would charge
-# the port its reference latency once the tree is built.
+# the port its reference latency once the tree is built. Their hold check is
+# the default one, at the reg_clk edge that meets the clk edge from which
+# the port's delay counts, since scan_en changes at the shift-to-capture step
+# while both clocks run.
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] 10000.0
 
-# The clocks are asynchronous, so a hold check from clk to reg_clk compares
-# unrelated edges. The held data and the synchronizers stand in for it.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# The clocks are asynchronous, so a hold check from a clk register to a
+# reg_clk register compares unrelated edges. The held data and the
+# synchronizers stand in for it. The exception starts at the registers and
+# not at the clock, so that the ports timed on clk keep their hold checks.
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks reg_clk]
 
-# Likewise from reg_clk to clk.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Likewise from the reg_clk registers to clk.
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks clk]

@@ -88,9 +88,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_c
 # Likewise from reg_clk to clk.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $period
 
-# The clocks stay asynchronous at the shift rate, so a hold check from clk to
-# reg_clk compares unrelated edges.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# The clocks stay asynchronous at the shift rate, so a hold check from a clk
+# register to a reg_clk register compares unrelated edges. The exception
+# starts at the registers and not at the clock, so that the ports keep their
+# hold checks.
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks reg_clk]
 
-# Likewise from reg_clk to clk.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Likewise from the reg_clk registers to clk.
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks clk]

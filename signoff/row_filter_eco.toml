@@ -109,15 +109,24 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, synchronized in their own domains"
 
-# The request's fields are held from the rise of the request until its
+# The request's fields are loaded when a request starts and stay until the
+# next one starts: they are held from the rise of the request until its
 # acknowledge returns, and the core takes them on its synchronized request.
+# After a register-port reset the abandoned request's acknowledge never
+# returns to the register side, and the fields stay until the next request
+# starts, which the register side allows once it sees the acknowledge low.
+# The core has then taken them several reg_clk cycles before, while the clk
+# period is at most half the reg_clk period, the limit under which the
+# interface specification (section 4.2) lets the register port work. With
+# clk slower than about 1.75 reg_clk periods they could change on the core's
+# capture edge.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_reg.request_write", "u_config_reg.request_wdata", "u_config_reg.request_target",
           "u_config_reg.request_index"]
 to     = ["u_config_core.access_write", "u_config_core.access_wdata", "u_config_core.access_target",
           "u_config_core.access_index"]
-reason = "held request fields, loaded in the core domain on the synchronized request"
+reason = "request fields held until the next request starts, loaded in the core domain on the synchronized request; after a register-port reset the next request starts after the core has taken them while the clk period is at most half the reg_clk period"
 
 # The read data is held from the rise of the acknowledge until the request
 # falls, and the register port takes it on its synchronized acknowledge.
