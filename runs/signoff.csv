@@ -33,7 +33,7 @@ row_filter,bench_workload_to_ns,301164
 row_filter,cell_area_um2,1998.74
 row_filter,core_area_um2,273651
 row_filter,die_area_um2,276054
-row_filter,excepted_endpoints,6917
+row_filter,excepted_endpoints,6638
 row_filter,exceptions,14
 row_filter,hold_slack_ns,0.011424
 row_filter,max_delays_ns,10.6667
@@ -52,7 +52,7 @@ row_filter_eco,cell_area_um2,1998.29
 row_filter_eco,core_area_um2,273651
 row_filter_eco,die_area_um2,276054
 row_filter_eco,eco_cells_changed,215
-row_filter_eco,excepted_endpoints,6917
+row_filter_eco,excepted_endpoints,6638
 row_filter_eco,exceptions,14
 row_filter_eco,hold_slack_ns,0.007271
 row_filter_eco,max_delays_ns,10.6667
