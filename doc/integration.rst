@@ -134,7 +134,11 @@ block's ``clk`` pin with this insertion delay.
 
 Both resets are asynchronous inputs and are synchronized inside the block.
 Either may be asserted alone, at any time, and the clock of each reset must
-run while the reset is low. The widths below are minimums from the
+run while the reset is low. Either clock may stop outside its reset; the
+other domain then waits, and an access that needs the core domain completes
+once ``clk`` runs. The register port works while the ``clk`` period is at most
+half the ``reg_clk`` period; its timing is closed for ``reg_clk`` up to
+250 MHz. The widths below are minimums from the
 interface specification, section 4.
 
 ==============  ==========================  ===========================================================
@@ -155,8 +159,9 @@ The other domain goes on working.
 The register port uses the four-phase handshake of the interface
 specification, section 2.4. The host holds ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable while ``reg_req`` is high, and starts the next access
-only after ``reg_ack`` has fallen. Its timing is closed for ``reg_clk`` up to
-250 MHz, and it works at any ratio of the two clocks.
+only after ``reg_ack`` has fallen. The register port works while the ``clk``
+period is at most half the ``reg_clk`` period; its timing is closed for
+``reg_clk`` up to 250 MHz.
 
 The registers are listed below. The interface specification, section 3,
 gives their bits.
@@ -175,9 +180,11 @@ Address        Name      Access  Contents
 =============  ========  ======  ==================================================
 
 PAIRTIME includes the lane's boundary registers and any wait of a finished
-pair for room in the window, so with a slow output stream it can exceed the
-lane's own time. The workload run of the top bench reads 6,098 at full rate,
-against the limit of 6,700.
+pair for room in the window, so it can exceed the lane's own time with a
+slow output stream or offsets outside -16 to 16. When every ``n(c)`` lies
+within -16 to 16, PAIRTIME at full rate stays within 6,700; the workload run
+of the top bench reads 6,098. At ``n(c)`` = 127 it reaches about 36,900
+(interface specification, section 5.5).
 
 4.1 Start
 ---------
@@ -220,11 +227,13 @@ A core reset leaves ``CTRL.hold`` as it was. An access to STATUS, VIEWS,
 PAIRTIME or a memory window that the core domain served before its reset
 took effect completes with its normal result. One that arrives while the
 core domain is in reset, or before the core domain has seen ``reg_req`` low
-after its reset, completes with read data 0, and a write is dropped. An
-access whose ``reg_req`` rises within two ``reg_clk`` cycles after ``rst_n``
-rises may end either way. The host recovers as at power-up: it writes 1 to
-CTRL if ``hold`` was 0, waits for ``drained``, loads all three memories and
-clears ``hold``. The block starts no view until all three are loaded.
+after its reset, completes with read data 0, and a write is dropped without
+setting ``load_error``. An access whose ``reg_req`` rises from one ``reg_clk``
+cycle before ``rst_n`` rises to two ``reg_clk`` cycles after it can fall on
+either side of that boundary, and may end with either outcome. The host
+recovers as at power-up: it writes 1 to CTRL if ``hold`` was 0, waits for
+``drained``, writes 1 to STATUS bit 5, loads all three memories and clears
+``hold``. The block starts no view until all three are loaded.
 
 A register-port reset sets ``hold`` to 1 and leaves the core and its
 memories as they were. The view in progress finishes. An access in progress
@@ -313,7 +322,8 @@ reg_clk      40%          1,600 ps     2,380 ps     reg_rst_n, scan_in[22], scan
 
 The inside column is what remains after the setup uncertainty of 20 ps. In
 shift mode the scan ports keep 40% of the 10 ns period. The register port
-runs on ``reg_clk`` only, and the host needs no relation to ``clk``.
+runs on ``reg_clk`` only, and the host needs no phase relation to ``clk``;
+the limit on the ratio of the two periods (section 4) still holds.
 
 The base revision meets its 55% budget and the ECO revision its 65% budget
 at sign-off (run 58). The ECO revision's ``out_ready`` into the enables of

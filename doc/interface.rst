@@ -79,8 +79,9 @@ views follow each other without gaps in the count.
 The row banks have room for as many beats as the rebin's ingest buffer has
 free entries (section 6.3), so after a pause that empties the buffer up to
 eight beats are taken on consecutive cycles. The ingest peak rate over a row
-is one beat every two cycles. The sustained rate follows the filtering rate,
-about one view every 215,000 cycles.
+is one beat every two cycles. The sustained rate follows the filtering rate:
+when every ``n(c)`` lies within -16 to 16, about one view every 215,000
+cycles (section 5.5).
 
 2.3 Output stream
 -----------------
@@ -141,7 +142,7 @@ Bit  Name            Meaning
 2    kernel_valid    the kernel is complete
 3    twiddle_valid   the twiddle table is complete
 4    spread_error    the last complete offset table exceeded the spread limit
-5    load_error      a write to a memory window was dropped; write 1 to clear
+5    load_error      a write to a memory window was dropped under section 3.2; write 1 to clear
 ===  ==============  ==============================================================
 
 PAIRTIME is the largest number of ``clk`` cycles, over all pairs finished since
@@ -149,7 +150,8 @@ the core reset, from the cycle in which the rebin partition sent the first beat
 of a pair to a lane to the cycle in which it took the last result beat of that
 pair. It saturates at 65,535 and is 0 until a pair has finished. It also
 counts the cycles in which a finished pair waits for room in the window, so
-with a slow output stream it can exceed the lane's own time. It includes
+it can exceed the lane's own time with a slow output stream or offsets
+outside -16 to 16 (section 5.5). It includes
 the boundary registers on both sides of the lane, so it bounds the lane's own
 pair time from above.
 
@@ -177,7 +179,8 @@ in bits 15:0, and its bits 31:16 are ignored. In U1.15 the value 1.0 is 0x8000.
 A memory is loaded whole and in order. A write to register 0 of a window starts
 a new load of that memory and clears its valid bit (for OFFSET, also
 ``spread_error``). A write to register ``i > 0`` is taken only if it follows
-register ``i-1`` of the same load. When the last register of a window is
+register ``i-1`` of the same load. Accesses to other addresses in between do
+not affect the load. When the last register of a window is
 written, the memory's valid bit is set. For OFFSET the load check applies
 first. With ``n(c) = floor(o(c))``, the spread is
 ``max n(c) - min n(c)`` over all 1,024 channels. A table whose spread exceeds
@@ -196,7 +199,10 @@ access itself completes normally in every case.
 
 ``CTRL.hold`` resets to 1. While it is 1 no new view starts, and a view that has
 started runs to its end. A view is in progress from its first accepted ingest
-beat to its last output beat. Memory loads are taken only while
+beat to its last output beat. STATUS and VIEWS show a view's first accepted
+ingest beat and its last output beat within 4 ``clk`` cycles. A CTRL write acts
+in the core domain within 5 ``clk`` cycles after ``reg_ack`` rises, and so before
+any later register access reaches it. Memory loads are taken only while
 ``STATUS.drained`` is 1, so tables never change under a view. Filtering of a
 view also needs all three memories valid, and ``in_ready`` stays low at a view
 boundary until they are.
@@ -236,22 +242,27 @@ effects.
   memory window) and that the core domain served before its reset took
   effect completes with its normal result. One that arrives while the core
   domain is in reset, or before the core domain has seen ``reg_req`` low after
-  its reset, completes with read data 0, and a write is dropped. Because every
-  memory must be loaded again after a core reset, either outcome of a write
-  leaves the block consistent. The two clocks are asynchronous, so an access
-  whose ``reg_req`` rises within two ``reg_clk`` cycles after ``rst_n`` rises can
-  fall on either side of that boundary, and may end with either outcome.
+  its reset, completes with read data 0, and a write is dropped without
+  setting ``load_error``. Because every memory must be loaded again after a
+  core reset, either outcome of a write leaves the block consistent. The two clocks are asynchronous, so an access
+  whose ``reg_req`` rises from one ``reg_clk`` cycle before ``rst_n`` rises to two
+  ``reg_clk`` cycles after it can fall on either side of that boundary, and may
+  end with either outcome.
 
 If ``CTRL.hold`` is 0 when a core reset ends, no view can start and no load is
-taken. The host recovers as at power-up: write ``CTRL.hold = 1``, load all three
-memories, and clear ``hold``.
+taken. The host recovers as at power-up: write ``CTRL.hold = 1``, wait for
+``STATUS.drained``, write 1 to STATUS bit 5, load all three memories, and clear
+``hold``.
 
 4.2 Register-port reset
 -----------------------
 
 ``reg_rst_n`` is synchronized in the ``reg_clk`` domain by two stages and must
-stay low for at least 4 cycles of ``reg_clk``. The register port works at any
-ratio of the two clocks; its timing is closed for ``reg_clk`` up to 250 MHz. A register-port reset alone has these effects.
+stay low for at least 4 cycles of ``reg_clk``. The register port works while
+the ``clk`` period is at most half the ``reg_clk`` period; its timing is closed
+for ``reg_clk`` up to 250 MHz. Either clock may stop outside its reset; the
+other domain then waits, and an access that needs the core domain completes
+once ``clk`` runs. A register-port reset alone has these effects.
 
 - ``CTRL.hold`` returns to 1. The view in progress finishes and no new view
   starts until the host clears ``hold``.
@@ -372,8 +383,13 @@ which is the 24-bit value sent on ``out_data``.
 --------------
 
 A lane takes at most 6,700 cycles from the first sample of a pair to the last
-result of that pair, and a view takes about 215,000 cycles from its first
-ingest beat to its last output beat when both streams run at full rate. The
+result of that pair. When every ``n(c)`` lies within -16 to 16, a view takes
+about 215,000 cycles from its first ingest beat to its last output beat when
+both streams run at full rate, and PAIRTIME stays within 6,700. Lines that no
+row uses are still filtered and clamped rows and lines hold the row banks and
+the window, so a view takes up to about 272,000 cycles, one every 253,000,
+with PAIRTIME up to 36,900, at ``n(c)`` = 127, and about 241,000 cycles, one
+every 227,000, at ``n(c)`` = -128. The
 window of eight filtered lines holds every line that a row needs when the
 offset spread is at most 5, which is why the load check sets that limit.
 

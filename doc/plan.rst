@@ -187,8 +187,10 @@ is therefore taken while pair 119 of the current view is forwarded, and the
 count of the next view includes about three lane periods of the view before
 it. The count spans 34 lane periods, one pair and one forward pass, which is
 34 x 6,102 + 6,096 + 256 = 213,820 cycles at the 9-cycle bound and about
-213,000 at 8 cycles. A uniform offset moves both
-ends of this count alike and cancels out. The margin to 215,000 cycles is
+213,000 at 8 cycles. The count holds while every ``n(c)`` lies within -16
+to 16; at larger offsets lines that no row uses and clamped rows and lines
+lengthen a view (interface specification, section 5.5). The margin to
+215,000 cycles is
 under 1%, and every cycle added to a lane period adds about 35 cycles to the
 count, so the handshake between pairs must stay at the planned 6 cycles.
 
@@ -455,7 +457,11 @@ reg_clk    register clock, async   4 ns        the register-port side of the con
 The only crossings are in the configuration block. A register access crosses
 to ``clk`` as a level request and returns as a level acknowledge, each
 through ``sync_cell``, with address, write data and read data held stable
-while they are in flight. ``CTRL.hold`` crosses to ``clk`` and the core
+while they are in flight. After a register-port reset the address and write
+data stay until the next request starts; while the ``clk`` period is at most
+half the ``reg_clk`` period, the limit under which the register port works
+(interface specification, section 4.2), the core has taken them by then.
+``CTRL.hold`` crosses to ``clk`` and the core
 reset status to ``reg_clk`` through ``sync_cell``. The held buses are
 constrained to settle within one core cycle.
 

@@ -53,6 +53,12 @@ typical-only timing view and are estimates.
 | View time | about 215,000 cycles | 201,804 | 58 (bench) |
 | Placed cells, whole block | about 330,000 | 298,494 | 58 |
 
+The pair and view times come from the top bench's workload, whose offsets
+lie within -3 to 2 rows. The interface specification (section 5.5) states
+them for every `n(c)` within -16 to 16; at larger offsets a view takes
+longer and PAIRTIME reads more (about 272,000 cycles and 36,900 at
+`n(c)` = 127), while the lanes keep their own pair time.
+
 The block holds fewer cells than the specification's estimate of 330,000
 with the sizing parameter at its largest value (four butterflies a lane). A
 lane synthesizes to 46,991 cells where 65,000 were estimated. No logic was
