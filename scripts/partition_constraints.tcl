@@ -62,6 +62,41 @@ proc level_sdc::query {instance kind args} {
     return $found
 }
 
+# The top's registers, as cells of the linked design. A partition's query
+# would have to be re-rooted under its instance, which no partition needs.
+proc level_sdc::registers {instance args} {
+    if {$instance ne ""} {
+        error "all_registers under $instance is not supported"
+    }
+    set options {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set arg [lindex $args $index]
+        if {$arg in {-clock -rise_clock -fall_clock}} {
+            # Clocks by name, or as the pairs that get_clocks returns
+            set names {}
+            foreach item [lindex $args [incr index]] {
+                if {[llength $item] == 1} {
+                    lappend names $item
+                } elseif {[llength $item] == 2 && [lindex $item 0] eq "clock"} {
+                    lappend names [lindex $item 1]
+                } else {
+                    error "$arg takes clocks, not $item"
+                }
+            }
+            lappend options $arg [get_clocks $names]
+        } elseif {$arg in {-edge_triggered -level_sensitive}} {
+            lappend options $arg
+        } else {
+            error "option $arg of all_registers is not supported"
+        }
+    }
+    set found [lmap cell [all_registers {*}$options] {list cell [get_full_name $cell]}]
+    if {![llength $found]} {
+        error "all_registers $args matches nothing under the top"
+    }
+    return $found
+}
+
 proc level_sdc::everything {kind} {
     if {$kind eq "clock"} {
         return [lmap clock [all_clocks] {list clock [get_name $clock]}]
@@ -233,6 +268,7 @@ proc level_sdc::run {sdc instance} {
     foreach {command kind} {all_inputs input all_outputs output all_clocks clock} {
         $level alias $command level_sdc::everything $kind
     }
+    $level alias all_registers level_sdc::registers $instance
     foreach command [concat $taken $compared $left] {
         $level alias $command level_sdc::command $instance $command
     }
