@@ -21,7 +21,7 @@ Item                        Value
 ==========================  ===========================================================
 Outline                     743.040 x 371.520 um, 2:1 (run 16)
 Memories                    101 SRAM macros of the ASAP7 kit
-Cells                       298,494 placed (run 58)
+Cells                       298,494 placed (runs 58 and 59)
 Core clock                  ``clk``, 1.5 GHz
 Register clock              ``reg_clk``, 250 MHz, asynchronous to ``clk``
 Supply                      0.7 V typical, one domain (VDD, VSS)
@@ -43,12 +43,12 @@ Item                        Base revision                 ECO revision
 Output pins                 east edge, M4                 north edge, M5, eastern third
 Output and ready budget     55% (366.7 ps outside)        65% (433.3 ps outside)
 Top-level cells             as built                      215 added, resized or moved
-                                                          (at most 1,500), run 58
+                                                          (at most 1,500), run 59
 Outline, other pins         743.040 x 371.520 um          unchanged
 Partitions, clock tree      as built                      unchanged
 Logic                       frozen RTL                    equivalent to the frozen RTL
 Hand-off views              ``build/handoff/base/``       ``build/handoff/eco/``
-Sign-off (run 58, release   SIGNOFF PASS                  SIGNOFF PASS
+Sign-off (run 59, release   SIGNOFF PASS                  SIGNOFF PASS
 bars)
 ==========================  ============================  ============================
 
@@ -128,7 +128,7 @@ both        100 MHz      scan shift, with ``scan_en`` at 1
 ==========  ===========  ======================================================================
 
 The insertion delay of ``clk`` inside the block, measured flat across the
-levels at the slow corner, is 466.0 ps with 66.2 ps of skew (run 58),
+levels at the slow corner, is 466.0 ps with 66.2 ps of skew (run 59),
 against limits of 650 ps and 120 ps. The chip balances its clock to the
 block's ``clk`` pin with this insertion delay.
 
@@ -293,7 +293,7 @@ cross its M6 straps. A chip grid with its M8 straps farther apart than 40 um
 adds drop that the block's sign-off does not cover. The drop of the chip's
 own grid down to the crossings is the chip's.
 
-Signed off in this way (run 58), a lane drops 10.3 mV (1.47%) against its
+Signed off in this way (run 59), a lane drops 10.3 mV (1.47%) against its
 share of 10.5 mV and draws 170.0 mW in the workload, the rebin drops 7.5 mV
 (1.06%) and draws 223.2 mW, and the top's own grid drops 6.6 mV (0.95%). These
 power figures include the memories' power as their typical-only views give
@@ -321,12 +321,16 @@ reg_clk      40%          1,600 ps     2,380 ps     reg_rst_n, scan_in[22], scan
 ===========  ===========  ===========  ===========  ==========================================================
 
 The inside column is what remains after the setup uncertainty of 20 ps. In
-shift mode the scan ports keep 40% of the 10 ns period. The register port
+shift mode the scan ports keep 40% of the 10 ns period. ``scan_en`` also
+reaches the 93 flops of chain 22, on ``reg_clk``: its setup there has one
+shift cycle (10 ns) from the pin, and its hold is checked at the ``reg_clk``
+edge that meets the ``clk`` edge from which its delay counts, with a
+minimum delay of 0 outside (+502.3 ps at FF, run 59). The register port
 runs on ``reg_clk`` only, and the host needs no phase relation to ``clk``;
 the limit on the ratio of the two periods (section 4) still holds.
 
 The base revision meets its 55% budget and the ECO revision its 65% budget
-at sign-off (run 58). The ECO revision's ``out_ready`` into the enables of
+at sign-off (run 59). The ECO revision's ``out_ready`` into the enables of
 the output stage's clock gates is its tightest path, with +3.3 ps of setup
 at SS and +7.3 ps of hold at FF. It depends on the base revision's clock
 latency, which the ECO may not change: the 5% derate acts on the whole

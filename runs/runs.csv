@@ -110,3 +110,10 @@ run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,u
 58,row_filter,make signoff from a clean checkout with --release (SIGNOFF PASS),34.1,,11.4,1,0,1998.7,0.68,3e5cbc8
 58,row_filter_eco,make signoff from a clean checkout with --release (its sign-off run again by its own target after the disk filled; SIGNOFF PASS),3.3,,7.3,1,0,1998.3,0.68,3e5cbc8
 58,all levels,CI from a clean checkout and flat timing (both modes; both corners),6.1,0.0,10.0,,,,,3e5cbc8
+59,row_filter,scan_en hold to the register-port flops under the narrowed exceptions (FF; unchecked before; timing session on the rebuilt run 58 layout),,,502.3,1,,,,2c161e8
+59,row_filter_eco,scan_en hold to the register-port flops under the narrowed exceptions (FF; unchecked before),,,501.8,1,,,,2c161e8
+59,filter_lane,make signoff with --release on a build filled from empty (SIGNOFF PASS),17.4,,9.6,,0,8158.5,0.67,065f33d
+59,rebin,make signoff with --release on a build filled from empty (SIGNOFF PASS),5.2,,5.5,0,0,8037.3,0.66,065f33d
+59,row_filter,make signoff with --release on a build filled from empty (SIGNOFF PASS),34.1,,11.4,1,0,1998.7,0.68,065f33d
+59,row_filter_eco,make signoff with --release on a build filled from empty (SIGNOFF PASS),3.3,,7.3,1,0,1998.3,0.68,065f33d
+59,all levels,CI from a clean checkout and flat timing (both modes; both corners),6.1,0.0,10.0,,,,,1cad75f

@@ -22,36 +22,36 @@ the notes for chip integration of both revisions in
 ## Targets and results
 
 The table compares the specification's targets with the figures of the
-closing sign-off run (records in [runs/](runs)). Run 58 is a `make
-signoff` with the sign-off command's release bars, from a clean checkout of
-commit 3e5cbc8, with the output ports' buffer chains in the top's output
-corner; the machine's disk filled as the ECO revision's sign-off began, so
-that sign-off and the checks after it were run again by their own make
-targets on the same build. Figures through the SRAM macros rest on their
-typical-only timing view and are estimates.
+closing sign-off run (records in [runs/](runs)). Run 59 is a `make
+signoff` with the sign-off command's release bars on the sources of commit
+065f33d, with every level built again from an empty build folder, under
+the top's narrowed hold exceptions; its layouts equal those of run 58
+(same cells, wire length and slack at every level). Figures through the
+SRAM macros rest on their typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, filter_lane | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 58 |
-| Sign-off, rebin | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 58 |
-| Sign-off, row_filter, base revision | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 58 |
-| Sign-off, row_filter, ECO revision | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 58 |
-| Setup at 1.5 GHz, SS, 5% OCV: lane, rebin, top, ECO | >= 0 | +17.4 ps, +5.2 ps, +34.1 ps, +3.3 ps | 58 |
-| Hold at FF: lane, rebin, top, ECO | >= 0 | +9.6 ps, +5.5 ps, +11.4 ps, +7.3 ps | 58 |
-| Setup and hold, flat across the levels, both modes and corners | >= 0 | +6.1 ps, +10.0 ps | 58 |
-| Output and ready budget, base revision (sign-off) | 55% | met (setup +34.1 ps over all paths) | 58 |
-| Output and ready budget, ECO revision (sign-off) | 65% | met (out_ready setup +3.3 ps at SS, hold +7.3 ps at FF) | 58 |
-| ECO revision, top-level cells added, resized or moved | <= 1,500 | 215 (19 added, 127 resized, 69 moved) | 58 |
-| DRC of the merged GDS, base and ECO (570 sampled windows) | 0 | 0, 0 | 58 |
-| Core skew, flat across the levels | <= 120 ps | 66.2 ps | 58 |
-| Insertion delay, flat | < 650 ps | 466.0 ps | 58 |
-| SLVT share of all cells | <= 28% | 10.6% | 58 |
+| Sign-off, filter_lane | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 59 |
+| Sign-off, rebin | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 59 |
+| Sign-off, row_filter, base revision | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 59 |
+| Sign-off, row_filter, ECO revision | SIGNOFF PASS | SIGNOFF PASS, both modes, release bars | 59 |
+| Setup at 1.5 GHz, SS, 5% OCV: lane, rebin, top, ECO | >= 0 | +17.4 ps, +5.2 ps, +34.1 ps, +3.3 ps | 59 |
+| Hold at FF: lane, rebin, top, ECO | >= 0 | +9.6 ps, +5.5 ps, +11.4 ps, +7.3 ps | 59 |
+| Setup and hold, flat across the levels, both modes and corners | >= 0 | +6.1 ps, +10.0 ps | 59 |
+| Output and ready budget, base revision (sign-off) | 55% | met (setup +34.1 ps over all paths) | 59 |
+| Output and ready budget, ECO revision (sign-off) | 65% | met (out_ready setup +3.3 ps at SS, hold +7.3 ps at FF) | 59 |
+| ECO revision, top-level cells added, resized or moved | <= 1,500 | 215 (19 added, 127 resized, 69 moved) | 59 |
+| DRC of the merged GDS, base and ECO (570 sampled windows) | 0 | 0, 0 | 59 |
+| Hold of scan_en at the register-port flops (chain 22), FF: base, ECO | >= 0 | +502.3 ps, +501.8 ps | 59 |
+| Core skew, flat across the levels | <= 120 ps | 66.2 ps | 59 |
+| Insertion delay, flat | < 650 ps | 466.0 ps | 59 |
+| SLVT share of all cells | <= 28% | 10.6% | 59 |
 | Starting utilization, lane and rebin | 62%, 60% | 62.0%, 60.0% | 45 |
 | Channels between partitions | <= 12 um | 11.982 um | 16 |
-| Static IR drop, share of each level | <= 1.5% | lane 1.47%, rebin 1.06%, top 0.95% | 58 |
-| Pair time of a lane | <= 6,700 cycles | 6,098 (top bench) | 58 (bench) |
-| View time | about 215,000 cycles | 201,804 | 58 (bench) |
-| Placed cells, whole block | about 330,000 | 298,494 | 58 |
+| Static IR drop, share of each level | <= 1.5% | lane 1.47%, rebin 1.06%, top 0.95% | 59 |
+| Pair time of a lane | <= 6,700 cycles | 6,098 (top bench) | 59 (bench) |
+| View time | about 215,000 cycles | 201,804 | 59 (bench) |
+| Placed cells, whole block | about 330,000 | 298,494 | 59 |
 
 The pair and view times come from the top bench's workload, whose offsets
 lie within -3 to 2 rows. The interface specification (section 5.5) states
@@ -64,24 +64,31 @@ with the sizing parameter at its largest value (four butterflies a lane). A
 lane synthesizes to 46,991 cells where 65,000 were estimated. No logic was
 added to reach the estimate.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 follows run 58: the output ports' chains of buffers and
-inverters, which the legalizer had kept out of the top's output corner
-region, join it from the clock tree's repair on, so the output paths no
-longer leave the corner and come back to their pins, and the two gcell
-edges over the router's reserve beside the corner clear. Run 58 built
-commit 3e5cbc8 from a clean checkout under the release bars: filter_lane,
-rebin, the base revision's row_filter and the ECO revision gave SIGNOFF
-PASS (the ECO revision's in a second attempt on the same build, after a
-full disk stopped the first), so both revisions are signed off at every
-level. The commits after 3e5cbc8 change documents, pictures and run records
-only.
+Release 1.5 follows run 59: the top's hold exceptions between `clk` and
+`reg_clk` start at the registers of each clock, not at the clock, so the
+ports keep their hold checks, and `scan_en`, timed on `clk`, has its hold
+checked at the 93 register-port flops of chain 22, where no mode checked it
+before (+502.3 ps at FF on the base revision, +501.8 ps on the ECO
+revision). The hold was met by far, so the layouts did not change. The
+sign-off configurations of both tops give the request fields' waiver its
+true reason after a register-port reset, under the interface
+specification's limit on the two clock periods. Release 1.5 is commit
+1cad75f. Run 59 built every level from an empty build folder on the
+sources of commit 065f33d, which 1cad75f leaves unchanged but for the flat
+timing check's reading of the new constraints, and gave SIGNOFF PASS under
+the release bars for filter_lane, rebin, the base revision's row_filter and
+the ECO revision; its own checks ran with that mend, and CI passed on a
+clean clone of 1cad75f. The commits after 1cad75f change documents and run
+records only.
 
-Release 1.3 was commit 4e40c5c (run 57), the first in which the ECO
-revision was signed off; release 1.2 was commit a9ebc60 (runs 55 and 56),
-release 1.1 commit 808e5d5 (run 54) and release 1.0 commit ca1abec (run
-51), and in those three the ECO revision was not signed off.
+Release 1.4 was commit 3e5cbc8 (run 58), which brought the output ports'
+buffer chains into the top's output corner; release 1.3 was commit 4e40c5c
+(run 57), the first in which the ECO revision was signed off; release 1.2
+was commit a9ebc60 (runs 55 and 56), release 1.1 commit 808e5d5 (run 54)
+and release 1.0 commit ca1abec (run 51), and in those three the ECO
+revision was not signed off.
 
 ## RTL freeze
 
@@ -98,10 +105,18 @@ describes the repository at the commit that last changed it.
 Closed:
 
 - filter_lane, rebin, the base revision's row_filter and the ECO revision:
-  SIGNOFF PASS in both modes under the release bars, from a clean checkout
-  (run 58). The DRC fault of run 42 (M4 spacing where a supply strap
+  SIGNOFF PASS in both modes under the release bars, with every level built
+  from an empty build folder (run 59; from a clean checkout in run 58, on
+  the same layouts). The DRC fault of run 42 (M4 spacing where a supply strap
   crossed a memory's pin edge) is mended in both partitions, and the top's
   sampled DRC finds nothing.
+- Hold in every mode at the ports: the top's hold exceptions between the
+  two clocks start at the registers, so `scan_en` keeps its hold check at
+  the register-port flops of chain 22 (+502.3 ps at FF, base; +501.8 ps,
+  ECO revision; run 59), and no other port reaches the other clock's
+  registers in either mode. The request fields' waiver states how they are
+  held after a register-port reset, under the limit that the `clk` period
+  is at most half the `reg_clk` period.
 - The ECO revision's `out_ready` at 65% (finding R4): the top's clock tree
   of SLVT cells under a 50 ps skew bound no longer pads every branch to
   the output FIFO in the north-east corner, and the lower latency takes
@@ -124,7 +139,7 @@ Closed:
 - The top's clock gates and registers that come out over 10 ps late or 15
   ps early against the mean clock arrival are sized or delayed after the
   tree, which holds the port skew under 30 ps from build to build (24.9 ps
-  in run 58).
+  in runs 58 and 59).
 - The ECO revision, built as a scripted stage on the base's routed database
   (runs 49, 55, 57 and 58): output pins in the eastern third of the north
   edge, each output driver brought to its pin with the cells before it, 215
@@ -133,7 +148,7 @@ Closed:
   netlist equivalent to the RTL, the whole output stream within 65%.
 - The hand-off views of both revisions, built by `make` under
   `build/handoff/base/` and `build/handoff/eco/`.
-- The project's own checks on the final layouts (run 58): scan shift of all
+- The project's own checks on the final layouts (run 59): scan shift of all
   31 chains, four-state reset (which shows the register port's reset, run
   47), SLVT share, the don't-use list, flat timing of both revisions against
   the top's own port reference with every level's constraints, flat skew and
@@ -148,7 +163,7 @@ Open:
 - The top's global route ends 1 track over the router's reserve on 1 gcell
   edge, short of free tracks, at the rebin's clock pin, which its pin plan
   puts 0.19 um and 0.38 um from its neighbouring configuration pins on M5
-  (runs 55 to 58). The detailed route ends clean. A clock pin with free
+  (runs 55 to 59). The detailed route ends clean. A clock pin with free
   tracks beside it needs the rebin built again; that was not tried. Taking
   the partitions' clock nets off the tree's double-spacing rule cleared
   that edge but left 7 edges over the reserve inside the output corner
@@ -156,7 +171,7 @@ Open:
 - Thin margins: the ECO revision's `out_ready` has +3.3 ps of setup at SS
   and +7.3 ps of hold at FF at sign-off, and its flat timing +0.8 ps of
   setup on `out_data[188]`; the rebin's setup and hold are +5.2 ps and
-  +5.5 ps (run 58). The ECO revision's ready path moved by several ps in
+  +5.5 ps (runs 58 and 59). The ECO revision's ready path moved by several ps in
   either direction with each change of the output corner's contents that
   run 58 tried, and lost 3.2 ps against run 57 with the one kept.
 - The top's clock tree is sensitive to its settings and its placement: at
@@ -168,7 +183,7 @@ Open:
   with it, so a change of the top's netlist, floorplan, placement or tree
   settings needs the ready path timed again at 65%.
 - Mutant survivors: lane 28 of 30 and 15 of 20 in control logic, rebin 29
-  of 30 and 20 of 20, top 26 of 30 and 18 of 20 (run 58), with no margin on
+  of 30 and 20 of 20, top 26 of 30 and 18 of 20 (runs 58 and 59), with no margin on
   the top's first bar. Every survivor was simulated (runs 53 and 56); none
   changes a port in a way that the specification defines (values written
   again before use, registers loaded outside their valid cycle, the cycle
