@@ -205,8 +205,8 @@ checks, the base revision's flat clock and timing checks, the ECO revision's
 pin check and the equivalence of each level and of the ECO revision, and
 fails if any of them fails (`make row_filter_eco-flat-timing` gives the ECO
 revision's flat timing); `make signoff
-SIGNOFF_FLAGS=--release` applies the release bars to every sign-off run (run
-58). `make checks` runs the scan shift, four-state reset, SLVT and cell
+SIGNOFF_FLAGS=--release` applies the release bars to every sign-off run (runs
+58 and 59). `make checks` runs the scan shift, four-state reset, SLVT and cell
 checks alone, `make equiv` the equivalence of each level, and `python3
 tests/make_cases.py` regenerates the test cases from the model.
 `.ci/run` is the continuous integration script.
