@@ -128,7 +128,8 @@ take (``-data_pins``) and to pass on the real ones. The release run's flat
 timing step, which came after that commit, read the constraints with it.
 CI then passed on a clean clone of 1cad75f in 1,385 s, with the ECO
 revision's flat timing at setup +0.8 ps at SS (``out_data[188]``) and hold
-+10.8 ps at FF, as in run 58.
++10.8 ps at FF, as in run 58, and again on a clean clone of the documents'
+commit 8540489 in 1,155 s.
 
 Sign-off figures (release bars), all equal to run 58's:
 
